@@ -22,7 +22,8 @@ SDC_mccall_cpd ?= constraints/mccall_cpd_func.sdc
 
 FLOW_COMMON := flow/scripts/kit.tcl flow/scripts/report.tcl
 LANE_VIEWS := $(BUILD)/cpd_lane/views/cpd_lane.lef $(BUILD)/cpd_lane/views/cpd_lane_SS.lib \
-	$(BUILD)/cpd_lane/views/cpd_lane_TT.lib $(BUILD)/cpd_lane/views/cpd_lane_FF.lib
+	$(BUILD)/cpd_lane/views/cpd_lane_TT.lib $(BUILD)/cpd_lane/views/cpd_lane_FF.lib \
+	$(BUILD)/cpd_lane/views/cpd_lane_SS_latency.txt
 
 # Settings and scripts that every stage of a level reads
 level_settings = $(sort $(wildcard flow/$(1)/*.tcl)) $(FLOW_COMMON)
@@ -71,15 +72,31 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha256
 	$(call run_stage,$(1),$(2)_hold,HOLD_STAGE=$(2) $(OPENROAD) -no_init -exit flow/scripts/hold.tcl)
 endef
 
+# Engineering change of a routed level: the level's change script and hold repair in the shift
+# mode with both corners, then slew and setup repair in the functional mode at the slow corner
+SHIFT_SDC_cpd_lane ?= constraints/cpd_lane_shift.sdc
+SHIFT_SDC_mccall_cpd ?= constraints/mccall_cpd_shift.sdc
+ECO_cpd_lane ?= eco/cpd_lane.tcl
+ECO_mccall_cpd ?= eco/mccall_cpd.tcl
+define eco_rules
+$(BUILD)/$(1)/7_eco.sha256: $(BUILD)/$(1)/7_route.odb FORCE
+	@$$(STAMP) $$@ $$< $(ECO_$(1)) $(SDC_$(1)) $(SHIFT_SDC_$(1)) flow/scripts/7_eco.tcl flow/scripts/legalize.tcl flow/scripts/extract.tcl $(call level_settings,$(1))
+
+$(BUILD)/$(1)/7_eco.odb: $(BUILD)/$(1)/7_eco.sha256
+	$(call run_stage,$(1),7_eco_shift,ECO_PHASE=shift ECO_SCRIPT=$(ECO_$(1)) SHIFT_SDC_FILE=$(SHIFT_SDC_$(1)) $(OPENROAD) -no_init -exit flow/scripts/7_eco.tcl)
+	$(call run_stage,$(1),7_eco_func,ECO_PHASE=func ECO_SCRIPT=$(ECO_$(1)) $(OPENROAD) -no_init -exit flow/scripts/7_eco.tcl)
+endef
+
 define level_rules
 $(call synth_rules,$(1))
 $(call stage_rules,$(1),2_floorplan,$(BUILD)/$(1)/1_synth.v,$(SDC_$(1)))
 $(call stage_rules,$(1),3_pdn,$(BUILD)/$(1)/2_floorplan.odb,)
 $(call stage_rules,$(1),4_place,$(BUILD)/$(1)/3_pdn.odb,$(SDC_$(1)) flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl scripts/check_placed.tcl)
-$(call hold_stage_rules,$(1),5_cts,$(BUILD)/$(1)/4_place.odb,$(SDC_$(1)))
-$(call hold_stage_rules,$(1),6_groute,$(BUILD)/$(1)/5_cts.odb,$(SDC_$(1)))
+$(call hold_stage_rules,$(1),5_cts,$(BUILD)/$(1)/4_place.odb,$(SDC_$(1)) flow/scripts/legalize.tcl)
+$(call hold_stage_rules,$(1),6_groute,$(BUILD)/$(1)/5_cts.odb,$(SDC_$(1)) flow/scripts/legalize.tcl)
 $(call stage_rules,$(1),7_route,$(BUILD)/$(1)/6_groute.odb,)
-$(call stage_rules,$(1),8_final,$(BUILD)/$(1)/7_route.odb,$(SDC_$(1)) flow/scripts/gds.py $(layout_of_$(1)))
+$(call eco_rules,$(1))
+$(call stage_rules,$(1),8_final,$(BUILD)/$(1)/7_eco.odb,$(SDC_$(1)) flow/scripts/gds.py flow/scripts/extract.tcl $(layout_of_$(1)))
 endef
 
 $(foreach level,cpd_lane mccall_cpd,$(eval $(call level_rules,$(level))))
@@ -87,35 +104,23 @@ $(foreach level,cpd_lane mccall_cpd,$(eval $(call level_rules,$(level))))
 # The top streams the lane's layout into its own
 $(BUILD)/mccall_cpd/8_final.sha256: $(BUILD)/cpd_lane/8_final.odb
 
-# Engineering change of a level, a script on its final database
-ECO_cpd_lane ?= eco/cpd_lane.tcl
-ECO_mccall_cpd ?= eco/mccall_cpd.tcl
-define eco_rules
-$(BUILD)/$(1)/9_eco.sha256: $(BUILD)/$(1)/8_final.odb FORCE
-	@$(STAMP) $$@ $$< $(ECO_$(1)) $(SDC_$(1)) flow/scripts/eco.tcl $(call level_settings,$(1))
-
-$(BUILD)/$(1)/9_eco.odb: $(BUILD)/$(1)/9_eco.sha256
-	$(call run_stage,$(1),9_eco,ECO_SCRIPT=$(ECO_$(1)) $(OPENROAD) -no_init -exit flow/scripts/eco.tcl)
-endef
-$(foreach level,cpd_lane mccall_cpd,$(eval $(call eco_rules,$(level))))
-
 # Lane views, one session a corner, from the final database unless told otherwise
 LANE_VIEW_SOURCE ?= 8_final
 define view_rules
 $(BUILD)/cpd_lane/views/$(1).sha256: $(BUILD)/cpd_lane/$(LANE_VIEW_SOURCE).odb FORCE
 	@mkdir -p $(BUILD)/cpd_lane/views
-	@$(STAMP) $$@ $$< $(SDC_cpd_lane) flow/scripts/abstract.tcl $(call level_settings,cpd_lane)
+	@$(STAMP) $$@ $$< $(SDC_cpd_lane) flow/scripts/abstract.tcl flow/scripts/extract.tcl $(call level_settings,cpd_lane)
 
 $(BUILD)/cpd_lane/views/cpd_lane_$(1).lib: $(BUILD)/cpd_lane/views/$(1).sha256
 	$(call run_stage,cpd_lane,views_$(1),VIEW_CORNER=$(1) VIEW_SOURCE=$(LANE_VIEW_SOURCE) $(OPENROAD) -no_init -exit flow/scripts/abstract.tcl)
 endef
 $(foreach corner,SS TT FF,$(eval $(call view_rules,$(corner))))
 
-$(BUILD)/cpd_lane/views/cpd_lane.lef: $(BUILD)/cpd_lane/views/cpd_lane_SS.lib
+$(BUILD)/cpd_lane/views/cpd_lane.lef $(BUILD)/cpd_lane/views/cpd_lane_SS_latency.txt: $(BUILD)/cpd_lane/views/cpd_lane_SS.lib
 	@test -f $@
 
 # Short names
-STAGES := synth floorplan pdn place cts groute route final eco
+STAGES := synth floorplan pdn place cts groute route eco final
 synth_result := 1_synth.v
 floorplan_result := 2_floorplan.odb
 pdn_result := 3_pdn.odb
@@ -124,7 +129,7 @@ cts_result := 5_cts.odb
 groute_result := 6_groute.odb
 route_result := 7_route.odb
 final_result := 8_final.odb
-eco_result := 9_eco.odb
+eco_result := 7_eco.odb
 
 $(foreach stage,$(STAGES),$(eval lane-$(stage): $(BUILD)/cpd_lane/$($(stage)_result)))
 $(foreach stage,$(STAGES),$(eval top-$(stage): $(BUILD)/mccall_cpd/$($(stage)_result)))

@@ -26,7 +26,8 @@ set synth_dont_use {
 }
 
 # Flow-wide
-set flow_threads 4
+# Eight threads for the lane, four for the top, so that both levels run side by side on the machine
+set flow_threads 8
 set flow_vts {RVT LVT SLVT}
 set flow_macros {}
 
@@ -66,6 +67,10 @@ set scan_families {clk_fast fast clk_div* divided}
 set place_dont_use [concat $synth_dont_use {*_ASAP7_75t_SL}]
 set place_port_buffer BUFx4_ASAP7_75t_R
 set place_static_inputs {test_mode scan_en}
+
+# The scan enable stays free of case analysis in the flow: repair buffers its net (about 11,800 scan
+# flops, which one port buffer drove at 57 ns of slew) and hold repair times the shift paths
+set flow_free_inputs {scan_en}
 set place_density 0.62
 set place_padding 0
 set place_global_args {-routability_driven -timing_driven}
@@ -108,6 +113,10 @@ set route_dont_use $place_dont_use
 set route_signal_layers M2-M6
 set route_clock_layers M4-M6
 set groute_adjustment 0.25
+
+# Global route of run L6 used M2 to 46%, M3 and M4 to 24% and M5 and M6 to 2%, and detailed routing
+# then left 18,384 violations after its first pass: take capacity off M2 and M3 to lift wires to M4-M6
+set groute_layer_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15}
 set route_iterations 64
 
 # Final

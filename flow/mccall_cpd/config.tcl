@@ -23,7 +23,8 @@ set synth_dont_use {
 }
 
 # Flow-wide
-set flow_threads 4
+# Six threads, so that the top runs beside the lane's eight on the machine's fifteen cores
+set flow_threads 6
 set flow_vts {RVT LVT SLVT}
 set sram fakeram_256x128
 set lane_build build/cpd_lane
@@ -72,8 +73,16 @@ set scan_families {clk_fast fast clk_div* divided pclk* apb}
 set place_dont_use [concat $synth_dont_use {*_ASAP7_75t_SL}]
 set place_port_buffer BUFx4_ASAP7_75t_R
 set place_static_inputs {test_mode scan_en}
+
+# The scan enable stays free of case analysis in the flow, so that repair buffers its net and hold
+# repair times the shift paths
+set flow_free_inputs {scan_en}
 set place_density 0.50
 set place_padding 0
+
+# Hold buffers at the lanes' pins can find the nearest free site beyond the default 27 um in the
+# channels between lanes (run T4: one of 1,819 hold buffers failed to legalize)
+set place_max_displacement {1500 300}
 set place_global_args {-overflow 0.2}
 set place_slew_margin 20
 set place_cap_margin 20
@@ -108,7 +117,11 @@ set cts_divider_pins {u_clocks/div2_q*/CLK u_clocks/u_div2_mux/u_mux/B1}
 set cts_divider_clock_pins {clk_div2 u_clocks/div2_q*/CLK}
 set cts_divided_lead 50
 set cts_balance_tolerance 15
-set cts_balance_rounds 12
+set cts_balance_rounds 30
+
+# The lanes' clock pins join the clk_fast root, and the top's tree is delayed to the lanes' register
+# latency behind their pin, which the lane's slow view session records
+set cts_macro_clock_pins [dict create u_lane*/clk_fast $lane_views/cpd_lane_SS_latency.txt]
 set cts_delay_buffer BUFx2_ASAP7_75t_R
 set cts_delay_step 20
 set cts_setup_margin 0
@@ -117,7 +130,8 @@ set cts_hold_margin 10
 # Free the kit's hold delay cells for hold repair, which the narrow-cell rule bars, because the west inputs'
 # minimum delay otherwise takes a score of buffers per pin and crowds the west edge
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-set cts_max_utilization 75
+# The resizer counts the lanes and SRAMs into utilization, which puts the top at about 83% before repair
+set cts_max_utilization 95
 set cts_repair_passes 10
 set cts_slvt_cap 25
 

@@ -14,7 +14,7 @@ read_db $build_dir/3_pdn.odb
 # Swap flops for scan flops ahead of the constraints, which name the scan pins
 source $flow_dir/scripts/scan_swap.tcl
 utl::teeStringBegin
-read_sdc $::env(SDC_FILE)
+read_flow_sdc
 set sdc_messages [utl::teeStringEnd]
 source $kit_dir/setRC.tcl
 set_dont_use $place_dont_use
@@ -42,9 +42,13 @@ global_placement -density $place_density {*}$place_global_args \
 set scan_report $build_dir/4_place_scan_chains.txt
 source $flow_dir/scripts/scan_stitch.tcl
 
-# Repair slew, capacitance and fanout
+# Repair slew, capacitance and fanout, with every static input released so that its net is buffered too
+foreach name $place_static_inputs {
+    unset_case_analysis [get_ports $name]
+}
 estimate_parasitics -placement
 repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
+read_flow_sdc
 
 # Legalize
 set_placement_padding -global -left $place_padding -right $place_padding
@@ -53,7 +57,8 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 
-# Stop on missing constraints, illegal macros or open supplies
+# Stop on missing constraints, illegal macros or open supplies, with the inputs held as sign-off holds them
+read_sdc $::env(SDC_FILE)
 source $flow_dir/../scripts/check_placed.tcl
 
 # Report and save

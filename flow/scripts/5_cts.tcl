@@ -2,6 +2,7 @@
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/scripts/kit.tcl
+source $flow_dir/scripts/legalize.tcl
 source $flow_dir/scripts/report.tcl
 source $flow_dir/$::env(LEVEL)/config.tcl
 set build_dir $::env(BUILD_DIR)
@@ -12,7 +13,7 @@ set_thread_count $flow_threads
 # divided clock's latency up to its divider, which misleads both the balancing and the repair.
 read_kit_corner $flow_vts $flow_macros SS
 read_db $build_dir/4_place.odb
-read_sdc $::env(SDC_FILE)
+read_flow_sdc
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer $cts_wire_layer
 set_dont_use $cts_dont_use
@@ -34,6 +35,31 @@ foreach pattern $cts_divider_pins {
 }
 puts "cts: [llength $held_pins] divider pins held off the $cts_root_port tree"
 
+# Hold the clock pins of hardened blocks off the tree too. They join the root, and the level's own
+# tree is delayed until its registers meet the blocks' registers, whose latency behind their pin
+# the block's views record. A tree that comes out later than the blocks is left so: one delay chain
+# to pins spread over the die adds more wire delay than it corrects.
+set macro_pins {}
+set macro_iterms {}
+set macro_latency {}
+if {[info exists cts_macro_clock_pins]} {
+    dict for {pattern latency_file} $cts_macro_clock_pins {
+        set latency [read_clock_latency $latency_file $cts_root_port]
+        foreach pin [get_pins -quiet $pattern] {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {[$iterm getNet] eq $root_net} {
+                lappend held_pins $iterm
+                lappend macro_pins [get_full_name $pin]
+                lappend macro_iterms $iterm
+                lappend macro_latency $latency
+                $iterm disconnect
+            }
+        }
+        puts [format "cts: %s has %.1f ps of %s latency behind its pin" $pattern $latency $cts_root_port]
+    }
+}
+puts "cts: [llength $macro_pins] block clock pins held off the $cts_root_port tree"
+
 # Build the trees
 repair_clock_inverters
 clock_tree_synthesis \
@@ -45,15 +71,70 @@ clock_tree_synthesis \
     -repair_clock_nets {*}$cts_extra_args
 
 # Join the dividers to the clock port ahead of the tree
+set block_pins {}
 foreach iterm $held_pins {
-    $iterm connect $root_net
+    if {$iterm in $macro_iterms} {
+        lappend block_pins $iterm
+    } else {
+        $iterm connect $root_net
+    }
+}
+
+# Give the blocks' clock pins a trunk of their own: a root buffer at the middle of the pins and a
+# delay buffer at each pin, which the balancing below lengthens into a chain. On the root net alone,
+# the pins of lanes stacked over 340 um received the clock 120 to 375 ps after the port (run T4);
+# repair_clock_nets on the trunk took the root net's tree loads with it (run T5).
+if {[llength $block_pins] > 0} {
+    set dbu [$block getDbUnitsPerMicron]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $block_pins {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set trunk_net [odb::dbNet_create $block ${cts_root_port}_blocks]
+    $trunk_net setSigType CLOCK
+    foreach iterm $block_pins {
+        $iterm connect $trunk_net
+    }
+    set trunk [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] block_delay_trunk]
+    foreach iterm [$trunk getITerms] {
+        if {[$iterm isInputSignal]} {
+            set trunk_in $iterm
+        } elseif {[$iterm isOutputSignal]} {
+            set trunk_out $iterm
+        }
+    }
+    $trunk_in connect $root_net
+    $trunk_out connect $trunk_net
+    $trunk setLocation [expr {$sum_x / [llength $block_pins]}] [expr {$sum_y / [llength $block_pins]}]
+    $trunk setPlacementStatus PLACED
+    # One delay buffer at each pin drives its short wire, so that the trunk's long wires set no pin's slew
+    set index 0
+    foreach name $macro_pins {
+        incr index
+        set iterm [sta::sta_to_db_pin [get_pins $name]]
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -net [get_nets -of_objects [get_pins $name]] -load_pins [get_pins $name] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_cell $cts_delay_buffer -buffer_name block_delay_pin_$index
+    }
+    global_connect
+    legalize
+    puts "cts: block trunk from [$trunk getName] to [llength $block_pins] block clock pins"
 }
 
 # Legalize the tree buffers
 set_placement_padding -global -left $place_padding -right $place_padding
-detailed_placement
+legalize
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# The delay buffers ahead of held pins stay off the tree as the pins do
+proc is_held_delay {iterm} {
+    return [regexp {^(clk_div[0-9]+_delay|block_delay)_} [[$iterm getInst] getName]]
+}
 
 # Delay the clk_fast tree while a divided clock trails by more than the planned lead, and the
 # divider of each divided clock that trails by less
@@ -70,10 +151,86 @@ for {set round 0} {$round < $cts_balance_rounds} {incr round} {
             lappend early $clock
         }
     }
-    if {$late} {
+    # Blocks first meet the latest of them, each through a delay chain at its pin
+    set spread 0.0
+    if {[llength $macro_pins]} {
+        set arrivals {}
+        foreach name $macro_pins latency $macro_latency {
+            lappend arrivals [expr {[get_property [get_pins $name] arrival_max_rise] + $latency}]
+        }
+        set latest [tcl::mathfunc::max {*}$arrivals]
+        set spread [expr {$latest - [tcl::mathfunc::min {*}$arrivals]}]
+        puts [format "cts: round %d, block registers spread over %.1f ps" $round $spread]
+    }
+    set inserted 0
+    if {$spread > $cts_balance_tolerance} {
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        set index 0
+        foreach name $macro_pins arrival $arrivals {
+            incr index
+            set steps [expr {int(0.8 * ($latest - $arrival) / $cts_delay_step)}]
+            if {$latest - $arrival <= $cts_balance_tolerance || $steps < 1} {
+                continue
+            }
+            set iterm [sta::sta_to_db_pin [get_pins $name]]
+            lassign [$iterm getAvgXY] found x y
+            set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            for {set step 0} {$step < $steps} {incr step} {
+                insert_buffer -net [get_nets -of_objects [get_pins $name]] -load_pins [get_pins $name] \
+                    -location $location -buffer_cell $cts_delay_buffer \
+                    -buffer_name block_delay_${round}_${step}_$index
+                incr inserted
+            }
+        }
+    }
+    if {$inserted > 0} {
+        estimate_parasitics -placement
+        continue
+    }
+
+    # Blocks whose registers trail the level's own by more than the tolerance delay the tree by
+    # as many steps as they trail; a tree that trails them delays their pins
+    set macro_offset 0.0
+    if {[llength $macro_pins]} {
+        set total 0.0
+        foreach name $macro_pins latency $macro_latency {
+            set total [expr {$total + [get_property [get_pins $name] arrival_max_rise] + $latency}]
+        }
+        set macro_offset [expr {$total / [llength $macro_pins] - $fast}]
+        puts [format "cts: round %d, block registers trail %s by %.1f ps" $round $cts_root_port $macro_offset]
+    }
+    # Take four fifths of the steps at a time, since the buffers in series come out slower than one step
+    if {$macro_offset > $cts_balance_tolerance} {
+        set steps [expr {max(1, int(0.8 * $macro_offset / $cts_delay_step))}]
+        for {set step 0} {$step < $steps} {incr step} {
+            set tree_loads {}
+            foreach iterm [$root_net getITerms] {
+                if {[$iterm isInputSignal] && $iterm ni $held_pins && ![is_held_delay $iterm]} {
+                    lappend tree_loads [get_pins [$iterm getName]]
+                }
+            }
+            insert_buffer -net [get_nets [$root_net getName]] -load_pins $tree_loads \
+                -buffer_cell $cts_delay_buffer -buffer_name fast_delay_${round}_$step
+        }
+    } elseif {$macro_offset < -$cts_balance_tolerance} {
+        set steps [expr {max(1, int(-0.8 * $macro_offset / $cts_delay_step))}]
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        set index 0
+        foreach name $macro_pins {
+            incr index
+            set iterm [sta::sta_to_db_pin [get_pins $name]]
+            lassign [$iterm getAvgXY] found x y
+            set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            for {set step 0} {$step < $steps} {incr step} {
+                insert_buffer -net [get_nets -of_objects [get_pins $name]] -load_pins [get_pins $name] \
+                    -location $location -buffer_cell $cts_delay_buffer \
+                    -buffer_name block_delay_${round}_${step}_$index
+            }
+        }
+    } elseif {$late} {
         set tree_loads {}
         foreach iterm [$root_net getITerms] {
-            if {[$iterm isInputSignal] && $iterm ni $held_pins} {
+            if {[$iterm isInputSignal] && $iterm ni $held_pins && ![is_held_delay $iterm]} {
                 lappend tree_loads [get_pins [$iterm getName]]
             }
         }
@@ -94,11 +251,11 @@ for {set round 0} {$round < $cts_balance_rounds} {incr round} {
     }
     estimate_parasitics -placement
 }
-detailed_placement
+legalize
 
 # Time the port budgets against the built tree and repair setup, leaving the fast corner to its own session
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_flow_sdc
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin -max_passes $cts_repair_passes -max_utilization $cts_max_utilization
 
@@ -143,7 +300,7 @@ puts [format "cts: %d SLVT cells of %d (%.1f%%), %d swapped back to LVT" \
 # Repair hold at this corner too, then legalize
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $cts_hold_margin -max_utilization $cts_max_utilization
-detailed_placement
+legalize
 check_placement -verbose
 global_connect
 

@@ -2,6 +2,7 @@
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/scripts/kit.tcl
+source $flow_dir/scripts/legalize.tcl
 source $flow_dir/scripts/report.tcl
 source $flow_dir/$::env(LEVEL)/config.tcl
 set build_dir $::env(BUILD_DIR)
@@ -13,27 +14,27 @@ set_thread_count $flow_threads
 read_kit_corner $flow_vts $flow_macros SS
 read_db $build_dir/5_cts.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_flow_sdc
 source $kit_dir/setRC.tcl
 set_dont_use $route_dont_use
 
 # Route globally
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
-set_global_routing_layer_adjustment $route_signal_layers $groute_adjustment
+set_groute_adjustment
 global_route -congestion_report_file $build_dir/6_groute_congestion.rpt -congestion_iterations 50 -verbose
 estimate_parasitics -global_routing
 
 # Repair with routed parasitics, leaving the fast corner to its own session
 repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $cts_setup_margin -max_passes $cts_repair_passes -max_utilization $cts_max_utilization
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $cts_hold_margin -max_utilization $cts_max_utilization
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental
 check_placement -verbose
 global_connect

@@ -2,20 +2,27 @@
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/scripts/kit.tcl
+source $flow_dir/scripts/extract.tcl
 source $flow_dir/scripts/report.tcl
 source $flow_dir/$::env(LEVEL)/config.tcl
 set build_dir $::env(BUILD_DIR)
 set_thread_count $flow_threads
 
-# Read the routed database
+# Read the routed database after its engineering change
 read_kit_views $flow_vts $flow_macros
-read_db $build_dir/7_route.odb
+read_db $build_dir/7_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $kit_dir/setRC.tcl
 
-# Fill the rows
-filler_placement $final_fill_cells
+# Fill the rows, each threshold flavour's gaps with its own fillers, since the implants must match
+set fill_cells {}
+foreach cell $final_fill_cells {
+    foreach tag {R L SL} {
+        lappend fill_cells [regsub {_R$} $cell _$tag]
+    }
+}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
@@ -26,12 +33,7 @@ write_verilog $build_dir/8_final.v
 puts "final: wrote $build_dir/8_final.odb, .def and .v"
 
 # Extract and time each corner on its own parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build_dir/8_final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/8_final.spef
-}
+extract_kit_parasitics $build_dir/8_final.spef {slow fast}
 report_design_area
 report_utilization $build_dir/8_final_utilization.rpt
 report_clock_slack $build_dir/8_final_timing_slow.rpt slow

@@ -2,6 +2,7 @@
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/scripts/kit.tcl
+source $flow_dir/scripts/extract.tcl
 source $flow_dir/$::env(LEVEL)/config.tcl
 set build_dir $::env(BUILD_DIR)
 set corner $::env(VIEW_CORNER)
@@ -27,12 +28,19 @@ read_sdc $::env(SDC_FILE)
 source $kit_dir/setRC.tcl
 
 # Take parasitics from the layout as far as it goes
-if {$source eq "8_final"} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+if {$source in {7_route 7_eco 8_final}} {
+    extract_kit_parasitics $views_dir/${design}_$corner.spef [list [dict get {SS slow TT typical FF fast} $corner]]
 } else {
     estimate_parasitics -placement
 }
+
+# Record each clock's mean register latency behind the clock pin at this corner, for the top's tree
+set latency_file [open $views_dir/${design}_${corner}_latency.txt w]
+foreach clock [lsort [lmap item [all_clocks] {get_full_name $item}]] {
+    puts $latency_file [format "%s %.1f" $clock [mean_clock_arrival $clock]]
+}
+close $latency_file
+puts "views: wrote $views_dir/${design}_${corner}_latency.txt"
 
 # Leave the source latency out, because the top times its own tree to the clock pin
 set_clock_latency -source 0 [all_clocks]

@@ -21,9 +21,8 @@ if {$corner eq "SS"} {
 }
 
 # Extract and write the parasitics of this corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $handoff_dir/${design}_$corner.spef
+source $flow_dir/scripts/extract.tcl
+extract_kit_parasitics $handoff_dir/${design}_$corner.spef [list [dict get {SS slow TT typical FF fast} $corner]]
 if {![file exists $handoff_dir/${design}_$corner.spef] || [file size $handoff_dir/${design}_$corner.spef] == 0} {
     puts "handoff: FAIL no parasitics written for $design at $corner"
     exit 1

@@ -2,6 +2,7 @@
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/scripts/kit.tcl
+source $flow_dir/scripts/legalize.tcl
 source $flow_dir/scripts/report.tcl
 source $flow_dir/$::env(LEVEL)/config.tcl
 set build_dir $::env(BUILD_DIR)
@@ -14,7 +15,7 @@ set_thread_count $flow_threads
 read_kit_corner $flow_vts $flow_macros FF
 read_db $build_dir/${stage}_setup.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_flow_sdc
 source $kit_dir/setRC.tcl
 set_dont_use $cts_dont_use
 
@@ -22,7 +23,7 @@ set_dont_use $cts_dont_use
 set routed [expr {$stage ne "5_cts"}]
 if {$routed} {
     set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
-    set_global_routing_layer_adjustment $route_signal_layers $groute_adjustment
+    set_groute_adjustment
     global_route -congestion_report_file $build_dir/${stage}_congestion.rpt -congestion_iterations 50
     estimate_parasitics -global_routing
 } else {
@@ -34,11 +35,11 @@ unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $cts_hold_margin -max_utilization $cts_max_utilization
 if {$routed} {
     global_route -start_incremental
-    detailed_placement
+    legalize
     global_route -end_incremental
     estimate_parasitics -global_routing
 } else {
-    detailed_placement
+    legalize
     estimate_parasitics -placement
 }
 check_placement -verbose

@@ -101,3 +101,39 @@ proc read_kit_corner {vts macros kit_corner} {
         read_liberty -corner $corner [dict get $views $kit_corner]
     }
 }
+
+# Read the level's constraints for the flow. The inputs in flow_free_inputs (the scan enable) are
+# released from case analysis, so that repair buffers their nets and hold repair sees the shift paths.
+proc read_flow_sdc {} {
+    read_sdc $::env(SDC_FILE)
+    if {[info exists ::flow_free_inputs]} {
+        foreach name $::flow_free_inputs {
+            unset_case_analysis [get_ports $name]
+        }
+    }
+}
+
+# Global-route capacity adjustment: one figure for every layer, or a figure for each layer
+proc set_groute_adjustment {} {
+    if {[info exists ::groute_layer_adjustments]} {
+        dict for {layer value} $::groute_layer_adjustments {
+            set_global_routing_layer_adjustment $layer $value
+        }
+    } else {
+        set_global_routing_layer_adjustment $::route_signal_layers $::groute_adjustment
+    }
+}
+
+# Read one clock's mean register latency behind a block's clock pin, in ps, from the file that the
+# block's view session writes
+proc read_clock_latency {file clock} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    foreach line [split $text "\n"] {
+        if {[llength $line] == 2 && [lindex $line 0] eq $clock} {
+            return [lindex $line 1]
+        }
+    }
+    error "kit: no latency of $clock in $file"
+}
