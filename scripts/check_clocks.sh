@@ -26,7 +26,7 @@ for database in "$@"; do
             spef=()
             if [ -n "${CHECK_SPEF_DIR:-}" ]; then
                 level=$(basename "$(dirname "$database")")
-                file=$CHECK_SPEF_DIR/$level/parasitics/$([ $corner = SS ] && echo slow || echo fast).spef
+                file=$CHECK_SPEF_DIR/$level/parasitics/$corner.spef
                 if [ ! -f "$file" ]; then
                     echo "clocks: FAIL $file is missing"
                     status=1

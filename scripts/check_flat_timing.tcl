@@ -25,8 +25,8 @@ set spef_corner [dict get {SS slow FF fast} $corner]
 set inputs [dict create \
     lane_netlist $signoff_dir/cpd_lane/layout/final.v \
     top_netlist $signoff_dir/mccall_cpd/layout/final.v \
-    lane_spef $signoff_dir/cpd_lane/parasitics/$spef_corner.spef \
-    top_spef $signoff_dir/mccall_cpd/parasitics/$spef_corner.spef]
+    lane_spef $signoff_dir/cpd_lane/parasitics/$corner.spef \
+    top_spef $signoff_dir/mccall_cpd/parasitics/$corner.spef]
 foreach {key variable} {lane_netlist CHECK_LANE_NETLIST top_netlist CHECK_TOP_NETLIST
         lane_spef CHECK_LANE_SPEF top_spef CHECK_TOP_SPEF} {
     if {[info exists ::env($variable)]} {
