@@ -78,9 +78,10 @@ SHIFT_SDC_cpd_lane ?= constraints/cpd_lane_shift.sdc
 SHIFT_SDC_mccall_cpd ?= constraints/mccall_cpd_shift.sdc
 ECO_cpd_lane ?= eco/cpd_lane.tcl
 ECO_mccall_cpd ?= eco/mccall_cpd.tcl
+ECO_FILES_mccall_cpd := eco/clock_edits.tcl
 define eco_rules
 $(BUILD)/$(1)/7_eco.sha256: $(BUILD)/$(1)/7_route.odb FORCE
-	@$$(STAMP) $$@ $$< $(ECO_$(1)) $(SDC_$(1)) $(SHIFT_SDC_$(1)) flow/scripts/7_eco.tcl flow/scripts/legalize.tcl flow/scripts/extract.tcl $(call level_settings,$(1))
+	@$$(STAMP) $$@ $$< $(ECO_$(1)) $(ECO_FILES_$(1)) $(SDC_$(1)) $(SHIFT_SDC_$(1)) flow/scripts/7_eco.tcl flow/scripts/legalize.tcl flow/scripts/extract.tcl $(call level_settings,$(1))
 
 $(BUILD)/$(1)/7_eco.odb: $(BUILD)/$(1)/7_eco.sha256
 	$(call run_stage,$(1),7_eco_shift,ECO_PHASE=shift ECO_SCRIPT=$(ECO_$(1)) SHIFT_SDC_FILE=$(SHIFT_SDC_$(1)) $(OPENROAD) -no_init -exit flow/scripts/7_eco.tcl)
@@ -151,13 +152,11 @@ signoff: $(FINALS) $(LANE_VIEWS)
 		echo "make: signoff $$level"; \
 		$(SIGNOFF) run signoff/$$level.toml || status=1; \
 		CHECK_DB=$(BUILD)/$$level/8_final.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl || status=1; \
-		for corner in SS FF; do \
-			for mode in func shift; do \
-				CHECK_DB=$(BUILD)/$$level/8_final.odb CHECK_CORNER=$$corner CHECK_MODE=$$mode \
-					$(OPENROAD) -no_init -exit scripts/check_clocks.tcl || status=1; \
-			done; \
-		done; \
+		$(PYTHON) scripts/check_scan.py $(BUILD)/$$level/8_final.odb --lane $(BUILD)/cpd_lane/8_final.odb \
+			--work $(BUILD)/checks/scan_$$level || status=1; \
 	done; \
+	CHECK_SPEF_DIR=$(BUILD)/signoff bash scripts/check_clocks.sh $(FINALS) || status=1; \
+	CHECK_SIGNOFF_DIR=$(BUILD)/signoff bash scripts/check_flat_timing.sh || status=1; \
 	CHECK_DB="$(FINALS)" $(OPENROAD) -no_init -exit scripts/check_slvt.tcl || status=1; \
 	echo "make: signoff exit $$status"; \
 	exit $$status

@@ -7,4 +7,6 @@ set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_max_utilization 95
 
-# No edits of its own
+# The top's divider mux takes the same clock edits as the lane's
+set eco_bypass_muxes {u_clocks/u_div2_mux/u_mux}
+source [file join [file dirname [info script]] clock_edits.tcl]

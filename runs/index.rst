@@ -128,3 +128,63 @@ figure. Records of the runs that decided something are beside this table.
      - -
      - 7,348 (placed)
      - L5_L6_hold_and_route (L7 repeats L6)
+   * - L8
+     - cpd_lane
+     - GDS (flow's own two-corner report before the change stage)
+     - -28.2 (clk_fast, global route)
+     - -0.04
+     - +9.7 (FF, after the tree)
+     - 0
+     - 0 router violations
+     - 7,991 (final)
+     - L8_lane_to_gds
+   * - S1
+     - cpd_lane
+     - sign-off of L8, whole
+     - -22.9 (setup/func/SS)
+     - -0.27
+     - -78.8 (shift, SS)
+     - -
+     - drc, lvs, routing pass
+     - 7,955
+     - L8_lane_to_gds
+   * - E1, E2
+     - cpd_lane
+     - change stage, stopped (E1 rerouted every net among the kept wires, E2 timed unannotated wires)
+     - -
+     - -
+     - -
+     - -
+     - 900,698 in E1's first pass
+     - -
+     - L8_lane_to_gds
+   * - E3, S2
+     - cpd_lane
+     - change stage, routed again, GDS; sign-off whole
+     - -28.8 (setup/func/SS, 4 endpoints)
+     - -0.06
+     - -27.8 (func, SS); -22.3 (shift, SS)
+     - 0
+     - 0 router violations; drc, lvs, routing pass
+     - 7,957
+     - L8_lane_to_gds
+   * - T4, T5
+     - mccall_cpd
+     - clock tree; global route (T5 overflowed)
+     - -394 (clk_fast, T4 before balancing converged)
+     - -5.4
+     - -
+     - 487,592 (T5)
+     - -
+     - -
+     - T4_T7_top_clock_and_route
+   * - T7
+     - mccall_cpd
+     - clock tree only, scratch folder (binary trunk)
+     - -115.3 (clk_fast)
+     - -0.12
+     - +10.0
+     - -
+     - -
+     - -
+     - T4_T7_top_clock_and_route
