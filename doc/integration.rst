@@ -20,7 +20,10 @@ send one every frame.
 
 The clock tree is built to the insertion delays that the specification gives from the macro's
 ``clk_fast`` pin (600 ps for ``clk_fast`` and 715 ps for the divided clocks). Balance your own
-``clk_fast`` tree to the macro's pin with that latency in mind.
+``clk_fast`` tree to the macro's pin with that latency in mind. The first routed macro misses
+them: its registers sit well over 1 ns behind its ``clk_fast`` pin at SS (run S3 gives the
+figure), because each lane's registers sit 570.8 ps behind the lane's own pin (run E3). The
+hand-off Liberty carries the latency in its arcs; the open items in the README say what changes.
 
 Resets
 ------

@@ -188,3 +188,23 @@ figure. Records of the runs that decided something are beside this table.
      - -
      - -
      - T4_T7_top_clock_and_route
+   * - T6
+     - mccall_cpd
+     - GDS (against the lane views of E3)
+     - -143.7 (clk_fast, global route, one path)
+     - -0.14
+     - +13.7 (FF, global route)
+     - 0
+     - 12 router violations (M4 spacing at abutting SRAMs)
+     - 26,462 (cells and SRAMs, final)
+     - T6_S3_top_to_gds
+   * - S3
+     - mccall_cpd
+     - sign-off of T6, whole
+     - -116.6 (setup/func/SS, 2 endpoints)
+     - -0.14
+     - -6.3 (func, FF); -90.4 (shift, SS)
+     - -
+     - 12 routing markers; lvs passes
+     - -
+     - T6_S3_top_to_gds

@@ -6,51 +6,80 @@ estimates for 16 radio units, and the top (`mccall_cpd`) stores them in 16 SRAMs
 them to the calibration solver on AXI4-Stream. It is implemented in ASAP7 at 1228.8 MHz with
 the project's own Yosys and OpenROAD Tcl flow, driven by make.
 
-![Placed top, run T3](doc/images/mccall_cpd.png)
+![Routed top, run T6](doc/images/mccall_cpd.png)
 
-The picture is the placed top of run T3 (eight lanes in the west column, the SRAM pairs and their
-channels east of them), drawn by `scripts/layout_picture.py`.
+The picture is the routed top of run T6 from its GDS: the eight lanes stacked in the west column,
+the SRAM pairs and their channels east of them, drawn by `scripts/layout_picture.py`.
 
-**Status: not signed off.** See the table below and `signoff/pending` for every open item.
+**Status: not signed off.** Both levels have GDS and a whole sign-off run (lane run S2, top run
+S3); neither says SIGNOFF PASS. Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
-Measured figures come from the runs in `runs/index.rst`. Neither level has been routed to GDS
-yet, so no figure below comes from sign-off's extraction, and the setup figures are at SS with
-the flow's own parasitic estimates.
+Figures name the run that made them (`runs/index.rst`). Sign-off figures come from the sign-off
+command on the final GDS and its own extraction; "own check" figures from the project's scripts
+on the final databases with sign-off's parasitics.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `clk_fast` setup, lane | 0 ps at sign-off | +44.9 ps placed, -43.2 ps after the tree and global route | T3, L6 |
-| `clk_div2` / `clk_div4` setup, lane | 0 ps | +500.4 / +469.6 ps placed | T3 |
-| `clk_fast` / `clk_div2` setup, top | 0 ps | +44.0 / +302.7 ps placed | T3 |
-| Hold at FF, lane | 0 ps | clean after repair, -13.7 ps at SS after global route | L6 |
-| Symbol time (bench) | 24,576 `clk_fast` cycles | 24,576 | top and lane workload runs |
+| Setup, lane, every mode and corner | 0 ps | -28.8 ps func SS (4 endpoints from `rst_n`), +83.1 TT, +148.7 FF | S2 |
+| Hold, lane | 0 ps | -27.8 ps func SS (4 endpoints from `cfg_wdata`), -22.3 ps shift SS (56 endpoints) | S2 |
+| Setup, top | 0 ps | -116.6 ps func SS on 2 endpoints (`u_clocks/frame_sync_q` into the divider flop) | S3 |
+| Hold, top | 0 ps | -6.3 ps func FF (3 endpoints from `frame_sync`); -90.4 ps shift SS (120 endpoints from the lanes' `lane_wr_data`) | S3 |
+| Clock-pin slew at TT, lane | 60 ps | 88.3 ps on 5 pins of one leaf | S2 |
+| Symbol time (bench) | 24,576 `clk_fast` cycles | 24,576 | S2 bench |
 | Latency, last pilot in to first east beat | 120 cycles, the same every symbol | 101 in every run | top bench |
-| SLVT share | 28% | 0.0% | L6, T3 |
-| Lane utilization | 58% | 56.1% | T3 |
-| Top utilization | 52% | 51.8% | T3 |
-| Top channels | 12 um | 9.72 um trunk, 11.79 um SRAM channels and east strip | T3 |
-| `clk_fast` insertion | 600 ps from the top's pin | 723.8 ps from the lane's own pin at SS (miss) | L6 |
-| Divided clock insertion | 715 ps | 802.5 ps `clk_div2` at SS (miss) | L6 |
-| Skew per domain | 100 ps | 108.0 ps `clk_div2` at SS (miss) | L6 |
-| Crossing arrival difference in a lane | 80 ps | 51.0 ps in `func`, 193.7 ps in `shift` (miss) | L6 |
-| Crossing arrival difference lane to top | 100 ps | not measured, the top has no tree yet | |
-| Static IR drop | 1.5% per level | not run | |
-| DRC, LVS, antennas | none beyond a stock block's | not run | |
-| Cells at synthesis | 52,000 lane, 24,000 top (planned) | 41,866 lane, 17,847 top | X1, top timing fixes |
-| Coverage, lines / branches | 90% / 90% | 99.5 / 98.5% lane, 99.5 / 99.5% top | CI |
+| Lane power, static IR drop | 1.5% per level | 24.2 mW, 0.38% | S2 |
+| Top power, static IR drop | 1.5% per level | TOP_POWER | S3 |
+| DRC, LVS, routing | clean | lane clean (0 router violations, 0 DRC beyond stock markers, LVS traced); TOP_DRC | S2, S3 |
+| SLVT share | 28% | lane 0.00% (2 of 46,015 cells); top 0.00% (0 of 24,879 cells; 16 of 392,999 with the lanes) | own check |
+| Lane utilization | 58% | 61.1% final (56.4% placed) | own check, L8 |
+| Top utilization | 52% | 53.2% final | own check |
+| `clk_fast` insertion | 600 ps from the top's pin | lane alone 677.2 ps from its own pin at SS (miss); top 1,019.9 ps at SS (miss), 583.0 ps at FF | own check |
+| Divided clock insertion | 715 ps | lane 670.2 ps `clk_div2` at SS func; 806.8 ps in shift (miss) | own check |
+| Skew per domain | 100 ps | lane 46.3 ps func SS; 157.4 ps `clk_fast` in shift SS (miss) | own check |
+| Crossing arrival difference in a lane | 80 ps | 24.6 ps func; 152.7 ps shift SS (miss) | own check |
+| Crossing arrival difference lane to top | 100 ps | 54.5 ps top to lane, 38.1 ps lane to top (func SS); 204.8 ps lane to top in shift SS (miss) | own check |
+| Scan shift, final databases | every chain | lane 4 chains pass; top 36 chains pass (with the lanes) | own check |
+| Flat timing | 0 ps | FLAT_TIMING | own check |
+| Cells at synthesis | 52,000 lane, 24,000 top (planned) | 41,866 lane, 17,847 top | X1 |
+| Coverage, lines / branches | 90% / 90% | 99.5 / 98.5% lane, 99.5 / 99.5% top | S2, CI |
 | Mutants caught | 26 of 30, 14 of 20 in control | lane 30 and 15, top 30 and 18 | CI |
 
-What is closed: the specification, interface specification and review table; the reference
-model and its cases; the RTL of both levels at full size; both benches, with coverage and
-mutants in CI; the constraints of both modes with `signoff run --early` passing at both levels;
-the flow through placement at both levels on the designed floorplans, with the slack above.
+Measured outlines (runs L8 and T6): lane die 322.056 x 42.000 um, core 320.976 x 40.770 um,
+cell area 7,957 um2 at sign-off; top die 450.144 x 358.560 um, core 445.824 x 354.240 um,
+TOP_AREA.
 
-What is open: the lane's detailed routing, GDS and a whole sign-off run at both levels, the top's
-clock tree and routing, the lane's clock insertion, skew and shift-mode crossing targets, IR
-drop, DRC and LVS, flat timing on final netlists, and RTL freeze. The project's own open items
-are in `signoff/pending`.
+## RTL freeze
+
+The RTL is frozen at commit `c49aee3` (the last change to `rtl/`). The first full pass to GDS
+at both levels called for no RTL change: the misses are in the clock trees, the trunk and the
+engineering change's order of repairs. From here on, a change to `rtl/` needs a reason from a
+report, a review or a failing test, written in its commit message and in `runs/`.
+
+## What is closed and what is open
+
+Closed: the specification, interface specification and review table; the reference model and
+its cases; the RTL of both levels at full size, frozen; both benches, with coverage and mutants
+in CI; the constraints of both modes; the flow from RTL to GDS at both levels, with scan, clock
+trees, power grids, global and detailed routing, a routed engineering-change stage, fill and GDS;
+a whole sign-off run at both levels; the own checks on the final databases.
+
+Open, by class (each with its figure in `signoff/pending`):
+
+- Clock latency. The lane's registers sit 570.8 ps behind its pin at SS, where the plan allows
+  about 400, so the top delays its own tree by about 800 ps to meet them. The top's insertion is
+  then far over 600 ps, and the path from `u_clocks/frame_sync_q` into the divider flop, which
+  stays at the root, misses setup. The next pass builds the lane's tree shorter (the dividers'
+  trees set it) and the top's trunk at the plan's 200 ps.
+- Shift mode. Moving the divider muxes' bypass inputs behind the `clk_fast` delay chain took the
+  lane's shift hold from -78.8 ps (100 endpoints) to -22.3 ps (56), but now the divided family
+  trails by 152.7 ps in shift at SS, where it led by 193.7 ps before; the bypass belongs halfway
+  along the chain.
+- Order of repair. The engineering change repairs on the routed wires and then routes every net
+  again, which moves the wires it judged on: the lane's last misses (four input paths each way
+  and the shift hold) come from that.
+- Lane utilization 61.1% against 58%, and the top's routing violations (12 M4 spacing markers where the stacked SRAMs abut).
 
 ## Documents
 
@@ -78,21 +107,25 @@ make ci
 `.ci/run` installs the packages and runs it. It runs, side by side: the benches, coverage and
 mutants of both levels (`signoff run --only lock,design,bench,coverage,mutants`), the lane's flow
 through placement with `signoff run --early` on the placed database and the floorplan, scan and
-SLVT checks, and the top's synthesis with `signoff run --early` on its netlist.
+SLVT checks, the top's synthesis with `signoff run --early` on its netlist, and the four-state
+power-up run.
 
 ## Building
 
 | Target | Result |
 |---|---|
 | `make lane-place`, `make top-place` | a level through placement (`build/LEVEL/4_place.odb`) |
-| `make lane-final`, `make top-final` | a level routed, filled and streamed to GDS |
-| `make views` | the lane's LEF and Liberty views for the top |
+| `make lane-route`, `make top-route` | a level routed in detail |
+| `make lane-eco`, `make top-eco` | the level's change script (`eco/LEVEL.tcl`), shift hold repair, slew and setup repair on the extracted wires, and a new route |
+| `make lane-final`, `make top-final` | a level filled and streamed to GDS |
+| `make views` | the lane's LEF, Liberty (one session a corner) and register latency for the top |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both routed levels in `build/handoff/` (not run yet) |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command and the project's own checks |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command and every own check |
 | `make -C model` | the reference model's test cases in `tests/cases/` |
 
-Every stage rebuilds when the content of its inputs changes. `build/` is a work folder and is
-never committed.
+Every stage rebuilds when the content of its inputs changes; a stage whose inputs come out the
+same leaves the later stages as they are. The lane runs at eight threads and the top at six.
+`build/` is a work folder and is never committed.
 
 ## Own checks
 
@@ -103,7 +136,7 @@ input.
 |---|---|
 | `scripts/check_floorplan.tcl` | utilization, pin sides, macro order and orientation, channels, scan chains, routing layers |
 | `scripts/check_slvt.tcl` | SLVT share of the cells |
-| `scripts/check_clocks.sh` | insertion delay, skew and crossing arrival differences on a built tree |
-| `scripts/check_flat_timing.tcl` | flat timing of the whole hierarchy with all 17 generated clocks |
+| `scripts/check_clocks.sh` | insertion delay, skew and crossing arrival differences on a built tree, per mode and corner |
+| `scripts/check_flat_timing.sh` | flat timing of the whole hierarchy with all 17 generated clocks |
 | `scripts/check_scan.py` | a scan shift simulation through every chain |
 | `scripts/four_state.sh` | a four-state power-up run of the top in Icarus |
