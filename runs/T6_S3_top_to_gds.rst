@@ -47,7 +47,10 @@ with its figure in ``signoff/pending``:
    routing     12 M4 spacing markers where stacked SRAMs abut
    ir          2.39% on VDD, 2.21% on VSS at u_lane7, against 1.5%
 
-DRC_LINE
+The verdict: SIGNOFF FAIL, 21 groups passed; ``levels`` fails too, since the lane's own run S2
+says FAIL. DRC passed on 332 of the die's 1,656 windows (110,335 markers in 16 rules that stock
+blocks break too, not judged). Figures: 275.9 mW, 330,260 um of wire, 3,606 um2 of the top's
+own cells.
 
 Own checks on the final databases
 ---------------------------------
@@ -60,11 +63,20 @@ With sign-off's parasitics of runs S2 and S3 (``scripts/check_clocks.sh``,
   divided registers 986 to 1,019 ps; skew ``clk_fast`` 74.7 ps, ``clk_div2`` 121.6 ps; lane to
   top boundary 38.1 ps, top to lane 54.5 ps. At FF every insertion and skew meets its limit
   (``clk_fast`` 583.0 ps). In shift the boundary reads 204.8 ps at SS.
-* Flat timing: FLAT_LINE
+* Flat timing (both final netlists, each lane's parasitics under its instance): func at SS,
+  ``clk_fast`` setup -227.9 ps on 118 endpoints and ``clk_div2`` -23.0 ps on 1, hold clean;
+  func at FF, setup clean, hold -2.5 ps (``clk_div2``) and -1.5 ps (``clk_fast``) on one endpoint
+  each; shift at SS, hold -242.2 ps on 66 endpoints; shift at FF, hold -121.8 ps on 99. Every
+  session fails on 953 drivers without parasitics, which the script counts as a miss. The west
+  ports meet every lane's ``clk_div4`` with at least 298.8 ps of hold and 800.2 ps of setup.
 * Scan shift: all 36 chains of the top with the lanes, and all 4 of the lane, shift a pattern
   through the final databases.
 * Floorplan: top utilization 53.2% (pass), channels 11.79 um (pass); lane 61.1% (miss).
 * SLVT: 0.00% at both levels.
+
+After S3, ``make top-final`` wrote the top's final stage once more, because a stamp had been
+touched by hand; its DEF is byte for byte the one that sign-off exported from the database it
+judged, and the other stages were left as they were.
 
 Not run in this pass: ``make handoff`` and ``make signoff`` end to end from a clean checkout
 (each stage was built by its own make target; the stamps show the chain as built).

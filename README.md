@@ -30,8 +30,8 @@ on the final databases with sign-off's parasitics.
 | Symbol time (bench) | 24,576 `clk_fast` cycles | 24,576 | S2 bench |
 | Latency, last pilot in to first east beat | 120 cycles, the same every symbol | 101 in every run | top bench |
 | Lane power, static IR drop | 1.5% per level | 24.2 mW, 0.38% | S2 |
-| Top power, static IR drop | 1.5% per level | TOP_POWER | S3 |
-| DRC, LVS, routing | clean | lane clean (0 router violations, 0 DRC beyond stock markers, LVS traced); TOP_DRC | S2, S3 |
+| Top power, static IR drop | 1.5% per level | 275.9 mW; IR drop 2.39% VDD, 2.21% VSS at the bottom lane (miss) | S3 |
+| DRC, LVS, routing | clean | lane clean (0 router violations, 0 DRC beyond stock markers, LVS traced); top: DRC and LVS pass, 12 router markers (M4 spacing where stacked SRAMs abut) | S2, S3 |
 | SLVT share | 28% | lane 0.00% (2 of 46,015 cells); top 0.00% (0 of 24,879 cells; 16 of 392,999 with the lanes) | own check |
 | Lane utilization | 58% | 61.1% final (56.4% placed) | own check, L8 |
 | Top utilization | 52% | 53.2% final | own check |
@@ -41,14 +41,14 @@ on the final databases with sign-off's parasitics.
 | Crossing arrival difference in a lane | 80 ps | 24.6 ps func; 152.7 ps shift SS (miss) | own check |
 | Crossing arrival difference lane to top | 100 ps | 54.5 ps top to lane, 38.1 ps lane to top (func SS); 204.8 ps lane to top in shift SS (miss) | own check |
 | Scan shift, final databases | every chain | lane 4 chains pass; top 36 chains pass (with the lanes) | own check |
-| Flat timing | 0 ps | FLAT_TIMING | own check |
+| Flat timing | 0 ps | func SS: `clk_fast` setup -227.9 ps (118 endpoints); func FF hold -2.5 ps; shift hold -242.2 ps SS (66), -121.8 ps FF (99); 953 drivers without parasitics (miss) | own check |
 | Cells at synthesis | 52,000 lane, 24,000 top (planned) | 41,866 lane, 17,847 top | X1 |
 | Coverage, lines / branches | 90% / 90% | 99.5 / 98.5% lane, 99.5 / 99.5% top | S2, CI |
 | Mutants caught | 26 of 30, 14 of 20 in control | lane 30 and 15, top 30 and 18 | CI |
 
 Measured outlines (runs L8 and T6): lane die 322.056 x 42.000 um, core 320.976 x 40.770 um,
 cell area 7,957 um2 at sign-off; top die 450.144 x 358.560 um, core 445.824 x 354.240 um,
-TOP_AREA.
+3,606 um2 of the top's own cells at sign-off (26,462 um2 with the SRAMs).
 
 ## RTL freeze
 
