@@ -53,8 +53,10 @@ cell area 7,957 um2 at sign-off; top die 450.144 x 358.560 um, core 445.824 x 35
 ## RTL freeze
 
 The RTL is frozen at commit `c49aee3` (the last change to `rtl/`). The first full pass to GDS
-at both levels called for no RTL change: the misses are in the clock trees, the trunk and the
-engineering change's order of repairs. From here on, a change to `rtl/` needs a reason from a
+at both levels found no miss whose cause lies in the RTL: the misses that are understood sit in
+the clock trees, the trunk, the top's floorplan and the engineering change's order of repairs.
+The gate-level failure on the top's synthesized netlist (below) is not understood yet and may
+call for one. From here on, a change to `rtl/` needs a reason from a
 report, a review or a failing test, written in its commit message and in `runs/`.
 
 ## What is closed and what is open
@@ -79,7 +81,18 @@ Open, by class (each with its figure in `signoff/pending`):
 - Order of repair. The engineering change repairs on the routed wires and then routes every net
   again, which moves the wires it judged on: the lane's last misses (four input paths each way
   and the shift hold) come from that.
-- Lane utilization 61.1% against 58%, and the top's routing violations (12 M4 spacing markers where the stacked SRAMs abut).
+- Top floorplan and grid. 880 ports reach lane pins with no buffer (sign-off's electrical check):
+  run T5 buffered them, and the buffers sat outside the lanes with their wires across them, so
+  the next floorplan keeps a strip of rows along the west edge. 12 M4 spacing markers sit where
+  stacked SRAMs abut. The static drop reaches 2.39% at the bottom lane, farthest from the 42 M7
+  supply pins.
+- Gate simulation. All 9 runs on the top's synthesized netlist see `east_tvalid` high at
+  `clk_fast` edge 8 while `rst_n` is low, where the interface specification wants it low within
+  8 cycles; the 9 runs on the final netlist and the RTL bench pass. The cause is not found yet.
+- Lane utilization 61.1% against 58%; the top's 32 `scan_in` crossings into the lanes need a
+  `[[crossing]]` entry; the lane's own run S2 fails, so the top's `levels` check fails too.
+- Not run yet: `make signoff` end to end from a clean checkout (every stage was built by its own
+  make target, and the content stamps show the chain as built) and `make handoff`.
 
 ## Documents
 
