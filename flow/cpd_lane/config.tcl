@@ -26,8 +26,9 @@ set synth_dont_use {
 }
 
 # Flow-wide
-# Eight threads for the lane, four for the top, so that both levels run side by side on the machine
-set flow_threads 8
+# Six threads for the lane and eight for the top, so that both levels run side by side on the
+# machine's 15 cores
+set flow_threads 6
 set flow_vts {RVT LVT SLVT}
 set flow_macros {}
 
@@ -119,6 +120,19 @@ set cts_delay_buffer BUFx2_ASAP7_75t_R
 set cts_delay_step 20
 set cts_setup_margin 0
 set cts_hold_margin 10
+
+# The cfg port registers take a tap of their own, delayed to the mean register (sign-off run S4 had
+# them 67.3 ps after it, against 40.7 ps). The source estimate adds 0.3 ps a micron of wire and
+# 30 ps for the tap buffer and its load to each tree net's arrival.
+set cts_port_tap_buffer BUFx12_ASAP7_75t_L
+set cts_port_tap_wire_delay 0.3
+set cts_port_tap_delay 30
+set cts_port_tap_tolerance 10
+
+# Clock sinks more than 40 um from their leaf buffer get a buffer of their own (S4: 75 um, 105.3 ps
+# of slew at TT against 60)
+set cts_leaf_max_distance 40
+set cts_leaf_split_buffer BUFx8_ASAP7_75t_L
 
 # Free the kit's hold delay cells for hold repair, which the narrow-cell rule bars, because the west inputs'
 # minimum delay otherwise takes a score of buffers per pin and crowds the west edge

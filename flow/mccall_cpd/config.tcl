@@ -23,8 +23,8 @@ set synth_dont_use {
 }
 
 # Flow-wide
-# Twelve threads: the top is built after the lane, and its detailed routes are the longest steps
-set flow_threads 12
+# Eight threads, so that the top and the lane (six) run side by side on the machine's 15 cores
+set flow_threads 8
 set flow_vts {RVT LVT SLVT}
 set sram fakeram_256x128
 set lane_build build/cpd_lane
@@ -40,7 +40,9 @@ set flow_macros [dict create \
 # Floorplan
 set floorplan_kept_cells {*/u_root */u_mux */u_select_inv */u_icg}
 set floorplan_utilization 0.52
-set floorplan_growth 1.07
+# The top's cells grew from 2,702 um2 (synthesized, with a buffer per port) to 4,351 um2 in the final
+# database of run T9, mostly by hold repair and the clock trees, which left 54.2% against 52%
+set floorplan_growth 1.60
 # Steps common to the rows (0.27 um) and the M4 tracks (0.048 um), and to the site and M3 and M5 tracks
 set floorplan_margin 2.16
 set floorplan_height_step 2.16

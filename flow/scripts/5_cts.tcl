@@ -443,6 +443,218 @@ for {set round 0} {$round < $cts_balance_rounds} {incr round} {
 }
 legalize
 
+# Split a clock leaf whose registers stand far from its buffer: the registers beyond the distance get
+# a buffer of their own at their middle. u_serializer's gated leaf drove ten registers 75 um away, at
+# 105.3 ps of slew at TT (sign-off run S4).
+if {[info exists cts_leaf_max_distance]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK" ||
+                [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $cts_leaf_max_distance * $dbu} {
+                lappend far [get_pins [$iterm getName]]
+            }
+        }
+        if {[llength $far] == 0} {
+            continue
+        }
+        lassign [pin_centroid [lmap pin $far {sta::sta_to_db_pin $pin}]] x y
+        insert_buffer -net [get_nets [$net getName]] -load_pins $far -location [list $x $y] \
+            -buffer_cell $cts_leaf_split_buffer -buffer_name clock_leaf_split_$split
+        incr split
+    }
+    puts "cts: $split clock leaves split for registers over $cts_leaf_max_distance um from their buffer"
+    if {$split > 0} {
+        legalize
+        estimate_parasitics -placement
+    }
+}
+
+# Give the registers on the root clock's port paths a tap of their own, taken from the tree where it
+# reaches their mean and delayed to it. The port budgets count from the mean register, and from a
+# leaf at the lane's middle the cfg port registers sat 67.3 ps after it at SS (sign-off run S4).
+if {[info exists cts_port_tap_buffer]} {
+    set dbu [$block getDbUnitsPerMicron]
+    # The free tree: nets that only buffers lead to from the clock port
+    set free_nets {}
+    set frontier [list [[$block findBTerm $cts_root_port] getNet]]
+    while {[llength $frontier] > 0} {
+        set net [lindex $frontier end]
+        set frontier [lrange $frontier 0 end-1]
+        if {[dict exists $free_nets [$net getName]]} {
+            continue
+        }
+        dict set free_nets [$net getName] $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] &&
+                ![is_held_delay $iterm]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend frontier [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    # The port registers: ends of paths from the data inputs and starts of paths to the outputs,
+    # clocked from the free tree
+    set data_ports {}
+    foreach port [concat [all_inputs] [all_outputs]] {
+        set name [get_full_name $port]
+        if {$name ne $cts_root_port && ![string match scan_* $name] && $name ni $place_static_inputs} {
+            lappend data_ports $port
+        }
+    }
+    set port_cells {}
+    foreach path_end [find_timing_paths -from $data_ports -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend port_cells [get_cells -of_objects [[$path_end path] pin]]
+    }
+    foreach path_end [find_timing_paths -to $data_ports -group_path_count 100000 -endpoint_path_count 1] {
+        lappend port_cells [get_cells -of_objects [lindex [[$path_end path] pins] 0]]
+    }
+    set port_iterms {}
+    foreach cell $port_cells {
+        set inst [sta::sta_to_db_inst $cell]
+        set clock_iterm [$inst findITerm CLK]
+        if {$clock_iterm eq "NULL" || $clock_iterm in $port_iterms || $clock_iterm in $held_pins} {
+            continue
+        }
+        set net [$clock_iterm getNet]
+        if {$net ne "NULL" && [dict exists $free_nets [$net getName]]} {
+            lappend port_iterms $clock_iterm
+        }
+    }
+    if {[llength $port_iterms] == 0} {
+        error "cts: no $cts_root_port port registers found for the port tap"
+    }
+    lassign [pin_centroid $port_iterms] tap_x tap_y
+    set candidates {}
+    dict for {name net} $free_nets {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [$driver getAvgXY] found x y
+        set distance [expr {(abs($x / $dbu - $tap_x) + abs($y / $dbu - $tap_y))}]
+        lappend candidates [list [expr {[get_property [get_pins [$driver getName]] arrival_max_rise] + \
+            $cts_port_tap_wire_delay * $distance + $cts_port_tap_delay}] $net]
+    }
+    set candidates [lsort -real -decreasing -index 0 $candidates]
+    set tap_net [odb::dbNet_create $block ${cts_root_port}_ports]
+    $tap_net setSigType CLOCK
+    set tap [add_clock_buffer $cts_port_tap_buffer port_tap $root_net $tap_net $tap_x $tap_y]
+    foreach iterm [$tap getITerms] {
+        if {[$iterm isInputSignal]} {
+            set tap_iterm $iterm
+        }
+    }
+    foreach iterm $port_iterms {
+        $iterm disconnect
+        $iterm connect $tap_net
+    }
+    # Leaves left without loads go
+    set removed 1
+    while {$removed} {
+        set removed 0
+        foreach inst [$block getInsts] {
+            if {![string match clkbuf_* [$inst getName]]} {
+                continue
+            }
+            set output_net ""
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set output_net [$iterm getNet]
+                }
+            }
+            if {$output_net ne "" && $output_net ne "NULL" && [llength [$output_net getITerms]] == 1 && [llength [$output_net getBTerms]] == 0} {
+                dict unset free_nets [$output_net getName]
+                set candidates [lsearch -all -inline -not -index 1 -exact $candidates $output_net]
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $output_net
+                set removed 1
+            }
+        }
+    }
+    # Take the source whose estimate reaches the mean latest, measure, and correct the estimate by
+    # what it missed until the registers come no later than the mean
+    proc port_tap_offset {port_iterms} {
+        set target [mean_clock_arrival $::cts_root_port slow]
+        set total 0.0
+        foreach iterm $port_iterms {
+            set total [expr {$total + [get_property [get_pins [$iterm getName]] arrival_max_rise]}]
+        }
+        return [list $target [expr {$target - $total / [llength $port_iterms]}]]
+    }
+    set correction 0.0
+    for {set trial 0} {$trial < $cts_balance_rounds} {incr trial} {
+        estimate_parasitics -placement
+        set target [mean_clock_arrival $cts_root_port slow]
+        set source $root_net
+        set source_estimate 0.0
+        foreach item $candidates {
+            lassign $item estimate net
+            if {$estimate + $correction <= $target} {
+                set source $net
+                set source_estimate $estimate
+                break
+            }
+        }
+        $tap_iterm disconnect
+        $tap_iterm connect $source
+        estimate_parasitics -placement
+        lassign [port_tap_offset $port_iterms] target offset
+        puts [format "cts: trial %d, port tap on %s (estimate %.1f ps), its registers %.1f ps before the mean of %.1f ps" \
+            $trial [$source getName] [expr {$source_estimate + $correction}] $offset $target]
+        if {$offset >= -$cts_port_tap_tolerance || $source eq $root_net} {
+            break
+        }
+        set correction [expr {$correction - $offset}]
+    }
+    legalize
+    estimate_parasitics -placement
+    puts "cts: port tap drives [llength $port_iterms] port registers from [$source getName]"
+    set tap_input [get_pins port_tap/[[$tap_iterm getMTerm] getName]]
+    # Delay the tap until its registers meet the mean
+    for {set round 0} {$round < $cts_balance_rounds} {incr round} {
+        lassign [port_tap_offset $port_iterms] target offset
+        puts [format "cts: round %d, port registers %.1f ps before the mean of %.1f ps" $round $offset $target]
+        if {$offset <= $cts_port_tap_tolerance} {
+            break
+        }
+        set steps [expr {max(1, int(0.8 * $offset / $cts_delay_step))}]
+        for {set step 0} {$step < $steps} {incr step} {
+            insert_buffer -net [get_nets -of_objects $tap_input] -load_pins $tap_input \
+                -location [list $tap_x $tap_y] -buffer_cell $cts_delay_buffer -buffer_name port_tap_delay_${round}_$step
+        }
+        legalize
+        estimate_parasitics -placement
+    }
+}
+
 # Time the port budgets against the built tree and repair setup, leaving the fast corner to its own session
 set ::clock_tree_built 1
 read_flow_sdc

@@ -119,23 +119,29 @@ source $eco_script
 
 # Time on the extracted wires
 extract_kit_parasitics $build_dir/${output}_in.spef $corners
+# OpenSTA's worst_slack_cmd gives seconds: every figure is taken to ps before it is compared. Until
+# this conversion each check read -0.0 ps and passed, so no round repaired hold (run T9 read -0.0
+# ps where sign-off read -36.3 ps on the same wires)
+proc worst_slack_ps {kind} {
+    return [sta::time_sta_ui [sta::worst_slack_cmd $kind]]
+}
 proc session_check {} {
     global phase eco_tolerance
     switch $phase {
         shift {
-            set worst [sta::worst_slack_cmd min]
+            set worst [worst_slack_ps min]
             set text [format "shift hold %.1f ps" $worst]
             set clean [expr {$worst >= -$eco_tolerance}]
         }
         func {
-            set worst [sta::worst_slack_cmd max]
+            set worst [worst_slack_ps max]
             set slews [sta::max_slew_violation_count]
             set caps [sta::max_capacitance_violation_count]
             set text [format "func setup %.1f ps, %d slew and %d capacitance violations" $worst $slews $caps]
             set clean [expr {$worst >= -$eco_tolerance && $slews == 0 && $caps == 0}]
         }
         hold {
-            set worst [sta::worst_slack_cmd min]
+            set worst [worst_slack_ps min]
             set text [format "func hold %.1f ps" $worst]
             set clean [expr {$worst >= -$eco_tolerance}]
         }

@@ -112,6 +112,29 @@ foreach chain $chains {
             odb::dbInst_destroy $tie
         }
     }
+    # A chain that ends on a flop whose output also feeds logic reaches its port through a port
+    # buffer of its own, placed at the pin and legalized with the rest (run S4: scan_out[0] met
+    # logic with no buffer between)
+    if {[llength [$previous getITerms]] > 1} {
+        set dbu [$block getDbUnitsPerMicron]
+        set pin_box [[lindex [$out_term getBPins] 0] getBBox]
+        set core [$block getCoreArea]
+        set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu)}]
+        set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - $dbu)}]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $place_port_buffer] scan_out_buffer_$index]
+        set port_net [odb::dbNet_create $block scan_out_buffer_net_$index]
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect $previous
+            } elseif {[$iterm isOutputSignal]} {
+                $iterm connect $port_net
+            }
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set previous $port_net
+        puts "scan: chain $index ends on a flop with other loads, so scan_out_buffer_$index drives its port"
+    }
     $out_term connect $previous
     if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
         odb::dbNet_destroy $old_net
