@@ -203,3 +203,51 @@ cause found, the change, and the run or test that shows the result.
        first symbol when its first east beat appears, and counts the symbols checked.
      - Top bench (101 cycles on every checked symbol); the planted fault
        ``tests/faults/late_first_beat.patch`` fails it.
+
+Second full pass
+----------------
+
+The second sign-off of both levels (runs S4 and S5) left the misses below. Each row gives the
+cause found, the change, and the run or test that shows the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Finding
+     - Change
+     - Shown by
+   * - The change stage's checks read -0.0 ps of hold on the top where sign-off read -36.3 ps on
+       the same wires, so no round had repaired hold at either level. OpenSTA's
+       ``worst_slack_cmd`` gives seconds, and each check compared that figure with a tolerance
+       in ps.
+     - Every check takes the figure to ps (``sta::time_sta_ui``) before it compares.
+     - The fixed hold check on run T9's final database reads -36.3 ps and fails (the flow's own
+       extraction and sign-off's FF parasitics give the same path); run T10's first round
+       reads -89.3 ps of setup and -56.5 ps of hold and repairs both.
+   * - The lane's 41 ``clk_fast`` port registers sat 67.3 ps after the mean register at SS,
+       against 40.7 ps, and set its input hold misses: their leaves hung on a branch that ran
+       to the lane's middle and back.
+     - The tree stage gives the port registers a tap of their own beside them, taken from the
+       tree net whose arrival reaches the mean, measured and corrected until the registers are
+       no later than the mean, then delayed to it.
+     - Run L10 at the tree stage: 39 registers 8.1 ps before the mean of 374.5 ps.
+   * - u_serializer's gated leaf drove ten registers 75 um from its buffer, at 105.3 ps of
+       clock slew at TT against 60 ps.
+     - The tree stage gives the registers over 40 um from their leaf buffer a buffer of their
+       own at their middle.
+     - Run L10 at the tree stage (8 leaves split).
+   * - ``scan_out[0]`` met the last flop's output net, which also feeds logic, with no port
+       buffer between.
+     - The scan stitch puts a port buffer at the pin when a chain ends on a flop with other
+       loads.
+     - Run L10's placement.
+   * - In shift, with ``test_mode`` held at 1 at its port, OpenSTA passes no rising edge through
+       the kit's clock gate, so the own clock, crossing and flat checks left 6,314 gated
+       registers unclocked.
+     - The own checks hold ``test_mode`` at the bypass muxes' selects instead and leave the
+       clock gates' test enables free (``scripts/shift_clock_gates.tcl``), which is where the
+       port's case analysis sets it in the RTL. The flow's own sessions are unchanged.
+     - The lane's shift session of the own clock check on run L9 with S4's parasitics: every
+       one of 11,809 registers clocked, 558 crossing pairs (77.8 ps) and a skew of 100.1 ps,
+       which fails the 100 ps target. The helper refuses a count of muxes that does not match.

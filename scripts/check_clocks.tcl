@@ -46,6 +46,11 @@ if {[info exists ::env(CHECK_SDC)]} {
 }
 set ::clock_tree_built 1
 read_sdc $sdc_file
+if {$mode eq "shift"} {
+    source scripts/shift_clock_gates.tcl
+    set muxes [hold_test_mode_at_muxes [expr {$design_level eq "cpd_lane" ? 2 : 1}]]
+    puts "clocks: test_mode held at $muxes bypass muxes, the clock gates' test enables free"
+}
 source $kit_dir/setRC.tcl
 if {[info exists ::env(CHECK_SPEF)]} {
     read_spef $::env(CHECK_SPEF)

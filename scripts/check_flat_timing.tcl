@@ -166,6 +166,11 @@ judge "drivers with partial parasitics" $partial "0" [expr {$partial == 0}]
 # Read the top's constraints with the tree built
 set ::clock_tree_built 1
 read_sdc constraints/mccall_cpd_$mode.sdc
+if {$mode eq "shift"} {
+    source $repository/scripts/shift_clock_gates.tcl
+    set muxes [hold_test_mode_at_muxes [expr {1 + 2 * $lane_count}]]
+    puts "$prefix: test_mode held at $muxes bypass muxes, the clock gates' test enables free"
+}
 
 # Create each lane's divided clocks on its own root buffers, as the lane's constraints do
 if {$mode eq "func"} {
