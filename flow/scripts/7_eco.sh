@@ -18,6 +18,7 @@ session() {
 # Repair in each mode and corner, then route again, until a round finds nothing to repair.
 # ECO_RESUME names a routed round's database to go on from, after a stop between sessions.
 database=${ECO_RESUME:-7_route}
+routed=$database
 first_round=1
 if [ -n "${ECO_RESUME:-}" ]; then
     first_round=$(( $(echo "$ECO_RESUME" | sed -n 's/^7_eco_r\([0-9]*\)_route$/\1/p') + 1 ))
@@ -47,6 +48,7 @@ for round in $(seq "$first_round" "$rounds"); do
     all_clean=0
     session route "$database" "7_eco_r${round}_route"
     database=7_eco_r${round}_route
+    routed=$database
     # Routing violations are reported, as the route stage reports them, and judged by sign-off
     read -r _ _ _ clean < "$build_dir/$database.status"
     if [ "$clean" != 1 ]; then
@@ -67,6 +69,9 @@ if [ "$all_clean" != 1 ]; then
         fi
     done
 fi
-cp "$build_dir/$database.odb" "$build_dir/7_eco.odb"
-echo "eco: wrote $build_dir/7_eco.odb from $database"
+# The result is the last routed database. A round that changed nothing leaves its sessions'
+# copies of it, and the GDS streamed from such a copy lost 17 M2 shapes of the database (run L10,
+# sign-off lvs).
+cp "$build_dir/$routed.odb" "$build_dir/7_eco.odb"
+echo "eco: wrote $build_dir/7_eco.odb from $routed"
 exit $failed
