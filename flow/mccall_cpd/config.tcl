@@ -99,11 +99,13 @@ set check_macro_orientations [dict create cpd_lane R0 $sram {MY R0}]
 # frame_sync_q launched into the divider flop after the whole clk_fast tree and the trunk's delay,
 # and missed setup by 27.8 ps at the tree stage of run T9; alone on the tap, it took 560 ps of hold
 # buffers for the phase registers, which share its logic cone, and missed by 9.0 ps.
-# The period-start flag stays on the tree: it feeds no divider register, and from the tap its one
-# output net to the cfg and reset registers took four HB4 hold cells, which cost those paths'
-# setup 70.3 ps at SS (run T10's change stage). On the tree, its hold delay stands on its own D.
+# The period-start flag stays on the tap as well. From the tap its one output net to the cfg and
+# reset registers took four HB4 hold cells, which cost those paths 70.3 ps of setup at SS in the
+# first round of run T10's change stage; its third round met both (+0.65 ps setup, +1.9 ps hold in
+# sign-off run S6). On the tree instead (run T11), its input cone, which it shares with the phase
+# registers, needed the hold delay, and the routed top read -224.2 ps of setup into it.
 set clock_control_registers {
-    u_clocks/frame_sync_q* u_clocks/phase_q* u_clocks/hold_q*
+    u_clocks/frame_sync_q* u_clocks/phase_q* u_clocks/hold_q* u_clocks/div2_start_q*
     u_clocks/reset_chain?0?$* u_clocks/reset_chain?1?$*
 }
 set clock_unit_cells [concat {u_clocks/div2_q* u_clocks/u_div2_mux/* u_clocks/u_div2_root/*} $clock_control_registers]
