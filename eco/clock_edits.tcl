@@ -154,38 +154,101 @@ proc eco_split_clock_leaves {} {
         }
         lassign [$driver getAvgXY] found driver_x driver_y
         set far {}
-        set sum_x 0.0
-        set sum_y 0.0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
                 continue
             }
             lassign [$iterm getAvgXY] found x y
             if {abs($x - $driver_x) + abs($y - $driver_y) > $eco_leaf_max_distance * $dbu} {
-                lappend far [get_pins [$iterm getName]]
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
+                lappend far [list [get_pins [$iterm getName]] $x $y]
             }
         }
         if {[llength $far] == 0} {
             continue
         }
-        set location [list [expr {$sum_x / [llength $far] / $dbu}] [expr {$sum_y / [llength $far] / $dbu}]]
-        insert_buffer -net [get_nets -of_objects [lindex $far 0]] -load_pins $far -location $location \
-            -buffer_cell $eco_leaf_split_buffer -buffer_name eco_leaf_split_$split
-        puts "eco: clock leaf $name split, [llength $far] registers over $eco_leaf_max_distance um from its buffer"
-        incr split
+        # Far registers can stand on both sides of the buffer: group them along the longer side of
+        # their spread, each group within the distance of its first register, a buffer for each
+        set xs [lmap item $far {lindex $item 1}]
+        set ys [lmap item $far {lindex $item 2}]
+        set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+        set groups {}
+        set group {}
+        foreach item [lsort -integer -index $axis $far] {
+            if {[llength $group] > 0} {
+                lassign [lindex $group 0] first first_x first_y
+                lassign $item pin x y
+                if {abs($x - $first_x) + abs($y - $first_y) > $eco_leaf_max_distance * $dbu} {
+                    lappend groups $group
+                    set group {}
+                }
+            }
+            lappend group $item
+        }
+        lappend groups $group
+        foreach group $groups {
+            set pins [lmap item $group {lindex $item 0}]
+            set location [list [expr {[tcl::mathfunc::double [expr [join [lmap item $group {lindex $item 1}] +]]] / [llength $group] / $dbu}] \
+                [expr {[tcl::mathfunc::double [expr [join [lmap item $group {lindex $item 2}] +]]] / [llength $group] / $dbu}]]
+            insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -location $location \
+                -buffer_cell $eco_leaf_split_buffer -buffer_name eco_leaf_split_$split
+            puts [format "eco: clock leaf %s split, %d registers over %s um from its buffer get one at (%.1f, %.1f)" \
+                $name [llength $pins] $eco_leaf_max_distance {*}$location]
+            incr split
+        }
     }
     puts "eco: $split clock leaves split"
 }
 
-# The edits of the first shift session: port registers first, then the slow leaves
-proc eco_timed {} {
-    global phase
-    if {$phase ne "shift"} {
+# Delay the port tap until its registers' mean stands eco_port_tap_lead after the mean register.
+# On L11's routed wires they sat 309.9 to 345.5 ps after the lane pin against a mean of 345 ps,
+# which set the clk_fast skew to 121.7 ps over the lane's registers (own check); the tree stage's
+# placement estimate had put them 8.1 ps before the mean. The port-skew limit allows 40.7 ps
+# either way, the skew target 100 ps from the latest register. With a lead of 10 ps the first
+# trial took two cells, which would put the latest port register about 2 ps past the port-skew
+# limit and cost 68 hold cells on the cfg inputs.
+set eco_port_tap_lead 0
+set eco_port_tap_step 20
+set eco_port_tap_cell BUFx2_ASAP7_75t_R
+proc eco_port_tap_delay {} {
+    global block eco_port_tap_lead eco_port_tap_step eco_port_tap_cell
+    set tap [$block findInst port_tap]
+    if {$tap eq "NULL"} {
         return
     }
-    eco_port_tap
-    eco_upsize_clock_leaves
-    eco_split_clock_leaves
+    set tap_net [$block findNet clk_fast_ports]
+    set pins {}
+    foreach iterm [$tap_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins [get_pins [$iterm getName]]
+        }
+    }
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    set port_mean [expr {$total / [llength $pins]}]
+    set mean [mean_clock_arrival clk_fast slow]
+    set steps [expr {int(round(($mean + $eco_port_tap_lead - $port_mean) / $eco_port_tap_step))}]
+    puts [format "eco: port tap registers at %.1f ps, mean register %.1f ps, %d delay cells" $port_mean $mean $steps]
+    lassign [$tap getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    for {set step 0} {$step < $steps} {incr step} {
+        set tap_input [get_pins port_tap/A]
+        insert_buffer -net [get_nets -of_objects $tap_input] -load_pins $tap_input \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_cell $eco_port_tap_cell -buffer_name eco_port_tap_delay_$step
+    }
+}
+
+# The edits of the first round: in shift, port registers first, then the slow leaves; in func, at
+# the slow corner alone, the port tap's delay
+proc eco_timed {} {
+    global phase
+    if {$phase eq "shift"} {
+        eco_port_tap
+        eco_upsize_clock_leaves
+        eco_split_clock_leaves
+    } elseif {$phase eq "func"} {
+        eco_port_tap_delay
+    }
 }

@@ -278,3 +278,73 @@ figure. Records of the runs that decided something are beside this table.
      - lvs and routing pass; 32 M4.W.3 markers
      - 3,894 (top's own cells)
      - T9_top_clock_and_floorplan
+   * - T10
+     - mccall_cpd
+     - GDS against L9's lane views (SRAM clock buffers, trunk rule on M6 and M7, growth 1.60, corrected change stage)
+     - +0.7 (clk_fast, change stage's final check)
+     - 0
+     - +3.6 (FF, change stage's final check)
+     - 0
+     - 0 router violations
+     - -
+     - T10_L11_T12_third_pass
+   * - S6
+     - mccall_cpd
+     - sign-off of T10, whole, recorded
+     - +0.65 (setup, every mode and corner)
+     - 0
+     - +1.9
+     - -
+     - drc, lvs and routing pass
+     - 3,493 (top's own cells)
+     - T10_L11_T12_third_pass
+   * - L10
+     - cpd_lane
+     - GDS (port tap, leaf splits, chain-end buffers); handed off a timing session's copy
+     - +13.0 (change stage, round 2)
+     - 0
+     - +0.9 (FF, change stage, round 2)
+     - 0
+     - 0 router violations
+     - -
+     - T10_L11_T12_third_pass
+   * - S7
+     - cpd_lane
+     - sign-off of L10, whole, recorded
+     - +3.7
+     - 0
+     - +0.85
+     - -
+     - 9,253 V1.M2.EN.2, 17 shapes missing from the GDS, 2,360 routing markers (the copy's lost patches)
+     - 7,854
+     - T10_L11_T12_third_pass
+   * - T11
+     - mccall_cpd
+     - change stage, stopped in round 2 (period-start flag on the tree, L10's views)
+     - -224.2 (round 1), -56.4 (round 2)
+     - -
+     - -34.3 (FF, round 1)
+     - 0
+     - 0 router violations (first route)
+     - -
+     - T10_L11_T12_third_pass
+   * - L11
+     - cpd_lane
+     - change stage again on L10's route (output port registers to the tap, leaf split), GDS
+     - +6.1 (change stage, round 2)
+     - 0
+     - +4.0 (FF, change stage, round 2)
+     - 0
+     - 0 router violations
+     - 7,856.5 (sign-off)
+     - T10_L11_T12_third_pass
+   * - S8
+     - cpd_lane
+     - sign-off of L11, whole, recorded
+     - +14.3
+     - 0
+     - +2.7
+     - -
+     - drc, lvs and routing pass
+     - 7,856.5
+     - T10_L11_T12_third_pass

@@ -152,9 +152,9 @@ lassign [session_check] clean text
 puts "eco: $phase check before repair: $text"
 
 # Repair only what fails on the extracted wires
-# The first round's shift session always runs, since the change script's clock edits are judged
-# there once
-set clock_edits [expr {$phase eq "shift" && $eco_round == 1 && [info procs eco_timed] ne ""}]
+# The first round's shift and func sessions always run, since the change script's clock edits are
+# made there once
+set clock_edits [expr {$phase in {shift func} && $eco_round == 1 && [info procs eco_timed] ne ""}]
 if {!$check_only && (!$clean || $clock_edits)} {
     global_route -start_incremental
     if {$clock_edits} {

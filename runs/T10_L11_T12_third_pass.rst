@@ -1,0 +1,134 @@
+T10 to T12: the change stage's units, the port tap, leaf splits and the SRAM clocks built
+========================================================================================
+
+Runs T10 and L10 built the fixes that the second pass (sign-off runs S4 and S5) had committed
+but not built: the top's SRAM clock buffers and trunk rule, and in the lane a tap for its port
+registers, split clock leaves and a buffered chain end. Runs L11 and T12 then rebuilt from what
+their sign-off runs (S6, S7) showed. Run T11 was stopped in its change stage.
+
+The change stage compared seconds with ps
+-----------------------------------------
+
+Sign-off run S5 read -36.3 ps of hold at FF on the top where the change stage's own extracted
+check had read -0.0 ps. Timing run T9's final database with the FF corner alone, both with the
+flow's own extraction (``7_eco_check_hold_in.spef``) and with S5's FF parasitics, gave the same
+path at -36.3 ps. The figure was right; its units were not. OpenSTA's ``sta::worst_slack_cmd``
+gives seconds (-3.63e-11), and each session check printed it with ``%.1f`` as ps and compared it
+with a tolerance of 1 ps, so every check read -0.0 and passed. No round at either level had
+repaired hold, and the stage's final check could not fail.
+
+Each check now takes the figure to ps with ``sta::time_sta_ui``. The fixed hold session, in
+check-only mode on T9's final database, reads ``func hold -36.3 ps`` and writes
+``clean 0``: the check is seen to fail on a bad input.
+
+Run T10 (top, L9's lane views)
+------------------------------
+
+Built by ``make top-final`` at eight threads from the flow of commit 2293f99 as far as the tree
+stage's inputs go (the SRAM clock buffers on ungated leaves, the trunk rule on M6 and M7 only,
+``floorplan_growth`` 1.60), with the corrected change stage.
+
+.. list-table:: T10's change stage, on extracted wires
+   :header-rows: 1
+
+   * - Round
+     - Shift hold (both corners)
+     - Setup (SS)
+     - Hold (FF)
+     - Cells changed
+   * - 1
+     - +1.0 ps (3 clock leaves upsized)
+     - -89.3 ps, 27 slew violations
+     - -56.5 ps
+     - 5 + 71 + 25
+   * - 2
+     - +5.4 ps
+     - -70.3 ps
+     - +4.5 ps
+     - 11
+   * - 3
+     - +5.3 ps
+     - -50.6 ps
+     - +4.1 ps
+     - 8
+   * - final check
+     - +5.3 ps
+     - +0.7 ps
+     - +3.6 ps
+     - -
+
+The setup misses of rounds 1 to 3 all ran from ``u_clocks/div2_start_q`` on the divider tap
+into ``u_cfg/bus_wdata_q``: the hold repair put four HB4 cells (110 ps each at SS) on its one
+output net, which also feeds the setup paths.
+
+Sign-off run S6 (``signoff run signoff/mccall_cpd.toml -j 8 --record`` in a clone of the same
+commit whose build folder held T10 and L9): 20 checks pass. Setup +0.65 ps, hold +1.9 ps, power
+274.06 mW, die 168,530 um2. The SRAM clock buffers cleared equivalence, the RTL comparison,
+the final netlist's gate-level runs, power and IR; the trunk rule cleared the 32 M4.W.3 markers.
+Each of those checks failed only because its pending row was now stale. Still failing: clock
+slew at TT, 63.4 ps on 7 register clock pins of ``clkbuf_leaf_32_clk_div2_regs`` (from 145.6),
+and the lane level (S4).
+
+The slow leaf: the SRAM clock buffers joined after the tree stretched that leaf from y = 259 to
+y = 356 um (22 sinks), and the change stage's upsizing to BUFx16f does not cure the wire.
+
+Run L10 (lane)
+--------------
+
+Built by ``make BUILD=... lane-views`` at six threads in a separate folder.
+
+* Port tap: 39 port registers, 8.1 ps before the mean of 374.5 ps at the tree stage. The first
+  source chosen by estimate came out 62.3 ps late; the measured correction moved the tap to
+  ``delaynet_3_clk_fast``.
+* Leaf splits: 8 leaves whose registers stood over 40 um from their buffer (the first version,
+  which also split nets between tree buffers, split 31 and raised the mean by about 100 ps).
+* Every chain end (all four feed logic) now has a port buffer.
+* Change stage: setup +2.5 ps, hold +1.5 ps, shift hold -0.4 ps before round 1; +13.0, +0.9 and
+  +5.9 ps in round 2, which changed nothing.
+
+Sign-off run S7: setup +3.7 ps, hold +0.85 ps in every mode and corner, port buffers pass,
+24.07 mW. New failures: 17 shapes of the database missing from the GDS (LVS), 9,253
+V1.M2.EN.2 markers (DRC) and 2,360 routing markers. The change stage had handed off
+``7_eco_r2_hold``, a timing session's copy of the routed database, because round 2 changed
+nothing. Extraction drops the router's patches (the final stage already saves its database
+before extracting for that reason): a DEF of that copy has 300 ``RECT`` statements against
+72,584 in the routed round's, and 40,608 M2 lines against 463,724. The change stage now hands off
+its last routed database.
+
+Two registers still missed the port-skew limit: ``u_clocks/phase_q[0]`` and ``[1]`` (behind
+``lane_phase``), 87.5 ps after the mean at SS. The tree stage found the registers behind inputs
+only (the path's pin list is not in launch order), and a leaf split had taken these two further
+out. Clock slew: 62.6 ps at TT on two ``u_serializer`` registers (from 105.3 ps).
+
+Run L11 (lane, change stage again)
+----------------------------------
+
+The change stage's first shift session now also traces each output back through buffers and
+inverters to its register and moves a register whose clock comes through buffers alone onto the
+port tap, and splits any clock leaf with a pin over 70 ps at SS whose registers stand over 40 um
+from its buffer. L11 reran the change stage of L10's routed database with it:
+
+* ``u_clocks/phase_q[0]`` and ``[1]`` moved to the port tap; one leaf split; one leaf upsized.
+* Round 1: shift hold -0.4 ps (9 cells with the edits), setup -19.0 ps (3 cells), hold -2.8 ps
+  (17 cells). Round 2 changed nothing:
+  shift hold +3.5 ps, setup +6.1 ps, hold +4.0 ps. ``7_eco.odb`` is ``7_eco_r1_route``.
+
+The tree stage itself still finds only the input-side port registers; the change stage completes
+the tap, so a rebuild from the committed files gives this lane.
+
+Run T11 (top, stopped)
+----------------------
+
+T11 took ``u_clocks/div2_start_q`` off the divider tap. At the tree stage and at global route it
+met setup (+0.3 ps), but on the routed wires the first round of the change stage read -224.2 ps
+of setup from ``u_clocks/frame_sync_q`` into it: its input cone, which it shares with the phase
+registers, carried eleven HB4 cells for the tap-to-tree hold. The second round read -56.4 ps.
+T11 was also built on L10's lane views, so it was stopped and the flag went back on the tap.
+
+Run T12 (top, L11's lane views)
+-------------------------------
+
+T10's arrangement with L11's views, the shared leaf split in the change stage, and eight threads.
+Its results are in the sign-off record below.
+
+Unchecked here: the own checks on T10 and L10 (superseded by L11 and T12).
