@@ -131,8 +131,12 @@ proc eco_port_tap {} {
 # their own at their middle.
 set eco_leaf_max_distance 40
 set eco_leaf_split_buffer BUFx8_ASAP7_75t_L
+# A level that sets eco_leaf_split_groups to 1 groups the far registers by side, a buffer for each
+# group; otherwise one buffer at their middle serves them all (run L11). In L11 that middle fell
+# beside the leaf's own buffer for u_serializer's leaf, whose far registers stand on both sides,
+# and its slew stayed at 69.5 ps at TT (sign-off run S8).
 proc eco_split_clock_leaves {} {
-    global block eco_clock_slew_ps eco_leaf_max_distance eco_leaf_split_buffer
+    global block eco_clock_slew_ps eco_leaf_max_distance eco_leaf_split_buffer eco_leaf_split_groups
     set dbu [$block getDbUnitsPerMicron]
     set slow_nets {}
     foreach pin [get_pins -hierarchical */CLK] {
@@ -173,11 +177,16 @@ proc eco_split_clock_leaves {} {
         set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
         set groups {}
         set group {}
-        foreach item [lsort -integer -index $axis $far] {
+        set ordered [lsort -integer -index $axis $far]
+        if {![info exists eco_leaf_split_groups] || !$eco_leaf_split_groups} {
+            set ordered $far
+        }
+        foreach item $ordered {
             if {[llength $group] > 0} {
                 lassign [lindex $group 0] first first_x first_y
                 lassign $item pin x y
-                if {abs($x - $first_x) + abs($y - $first_y) > $eco_leaf_max_distance * $dbu} {
+                if {[info exists eco_leaf_split_groups] && $eco_leaf_split_groups &&
+                        abs($x - $first_x) + abs($y - $first_y) > $eco_leaf_max_distance * $dbu} {
                     lappend groups $group
                     set group {}
                 }
@@ -203,16 +212,16 @@ proc eco_split_clock_leaves {} {
 # On L11's routed wires they sat 309.9 to 345.5 ps after the lane pin against a mean of 345 ps,
 # which set the clk_fast skew to 121.7 ps over the lane's registers (own check); the tree stage's
 # placement estimate had put them 8.1 ps before the mean. The port-skew limit allows 40.7 ps
-# either way, the skew target 100 ps from the latest register. With a lead of 10 ps the first
-# trial took two cells, which would put the latest port register about 2 ps past the port-skew
-# limit and cost 68 hold cells on the cfg inputs.
-set eco_port_tap_lead 0
+# either way, the skew target 100 ps from the latest register. A level turns it on by setting
+# eco_port_tap_lead. Run L12 tried it on the lane with a lead of 0 ps: one BUFx2 put the tap's
+# registers 30 ps later, the hold repair then put three HB4 cells behind u_clocks/rst_q, and setup
+# from it fell to -173.3 ps; the lane keeps run L11's tap.
 set eco_port_tap_step 20
 set eco_port_tap_cell BUFx2_ASAP7_75t_R
 proc eco_port_tap_delay {} {
     global block eco_port_tap_lead eco_port_tap_step eco_port_tap_cell
     set tap [$block findInst port_tap]
-    if {$tap eq "NULL"} {
+    if {$tap eq "NULL" || ![info exists eco_port_tap_lead]} {
         return
     }
     set tap_net [$block findNet clk_fast_ports]

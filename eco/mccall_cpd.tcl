@@ -13,6 +13,7 @@ source [file join [file dirname [info script]] clock_edits.tcl]
 # run T10, and under 70 ps at SS in the change stage, so the leaf split passed it by (run T12's
 # first trial). The top judges its clock pins at 55 ps at SS.
 set eco_clock_slew_ps 55
+set eco_leaf_split_groups 1
 
 # The top's first detailed route (run T6) reached 12 M4 spacing violations by its 16th pass and
 # kept them to its 64th; stop the change stage's route after 20 passes
