@@ -223,25 +223,31 @@ cause found, the change, and the run or test that shows the result.
        in ps.
      - Every check takes the figure to ps (``sta::time_sta_ui``) before it compares.
      - The fixed hold check on run T9's final database reads -36.3 ps and fails (the flow's own
-       extraction and sign-off's FF parasitics give the same path); run T10's first round
-       reads -89.3 ps of setup and -56.5 ps of hold and repairs both.
+       extraction and sign-off's FF parasitics give the same path). Run T10's first round read
+       -89.3 ps of setup and -56.5 ps of hold; its final check read +0.7 and +3.6 ps, and
+       sign-off run S6 +0.65 and +1.9 ps.
    * - The lane's 41 ``clk_fast`` port registers sat 67.3 ps after the mean register at SS,
        against 40.7 ps, and set its input hold misses: their leaves hung on a branch that ran
        to the lane's middle and back.
      - The tree stage gives the port registers a tap of their own beside them, taken from the
        tree net whose arrival reaches the mean, measured and corrected until the registers are
        no later than the mean, then delayed to it.
-     - Run L10 at the tree stage: 39 registers 8.1 ps before the mean of 374.5 ps.
+     - Run L10 at the tree stage: 39 registers 8.1 ps before the mean of 374.5 ps. The tree
+       stage found only the registers behind inputs; run L11's change stage moved the two behind
+       ``lane_phase`` onto the tap, and sign-off run S8 passes port skew at every corner.
    * - u_serializer's gated leaf drove ten registers 75 um from its buffer, at 105.3 ps of
        clock slew at TT against 60 ps.
      - The tree stage gives the registers over 40 um from their leaf buffer a buffer of their
        own at their middle.
-     - Run L10 at the tree stage (8 leaves split).
+     - Run L10 at the tree stage (8 leaves split): 62.6 ps on 2 pins in sign-off run S7. The
+       change stage's split of the remaining leaf in run L11 left 69.5 ps on 12 pins (run S8),
+       because that leaf's far registers stand on both sides of its buffer; open.
    * - ``scan_out[0]`` met the last flop's output net, which also feeds logic, with no port
        buffer between.
      - The scan stitch puts a port buffer at the pin when a chain ends on a flop with other
        loads.
-     - Run L10's placement.
+     - Run L10's placement (all four lane chains and the top's four end on such flops);
+       electrical passes in sign-off runs S7 and S8.
    * - In shift, with ``test_mode`` held at 1 at its port, OpenSTA passes no rising edge through
        the kit's clock gate, so the own clock, crossing and flat checks left 6,314 gated
        registers unclocked.
@@ -251,3 +257,14 @@ cause found, the change, and the run or test that shows the result.
      - The lane's shift session of the own clock check on run L9 with S4's parasitics: every
        one of 11,809 registers clocked, 558 crossing pairs (77.8 ps) and a skew of 100.1 ps,
        which fails the 100 ps target. The helper refuses a count of muxes that does not match.
+   * - The SRAM clock pins hung on the nearest register's leaf, which for bank 1 was gated.
+     - Each SRAM clock pin gets a BUFx8 of its own on the nearest leaf that buffers alone lead
+       to; the trunk's non-default rule doubles the width on M6 and M7 only.
+     - Sign-off run S6: equivalence, the RTL comparison, the final netlist's gate-level runs,
+       power (274.06 mW), IR and DRC pass; clock slew 63.4 ps on 7 pins (from 145.6).
+   * - The change stage handed off a timing session's copy of the routed database when its last
+       round changed nothing, and extraction drops the router's patches (run L10: 9,253
+       V1.M2.EN.2 markers, 17 shapes missing from the GDS, 2,360 routing markers in run S7).
+     - The change stage hands off its last routed database.
+     - Sign-off run S8 of run L11: DRC, LVS and routing pass.
+

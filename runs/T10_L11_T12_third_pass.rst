@@ -125,10 +125,100 @@ of setup from ``u_clocks/frame_sync_q`` into it: its input cone, which it shares
 registers, carried eleven HB4 cells for the tap-to-tree hold. The second round read -56.4 ps.
 T11 was also built on L10's lane views, so it was stopped and the flag went back on the tap.
 
+Run L12 (lane, stopped)
+-----------------------
+
+L12 ran the change stage on L10's route again with two more edits: the far registers of a slow
+leaf grouped by side (a buffer for each group), and the port tap delayed to the mean register in
+the first functional session. The tap's registers read 321.2 ps against a mean of 344.7 ps, and
+one BUFx2 went ahead of the tap. The first round's hold session then read -56.6 ps and added 86
+cells, three of them HB4 behind ``u_clocks/rst_q`` (a port register on the tap), and the second
+round read -173.3 ps of setup from it into ``u_pilot_strip``. L12 was stopped; the lane stays
+L11, and the tap delay and the grouped split are settings that the lane leaves off, so that its
+change stage rebuilds L11.
+
+Sign-off run S8 (lane L11)
+--------------------------
+
+``signoff run signoff/cpd_lane.toml -j 6 --record``: 26 checks pass, among them slack (setup
++14.3 ps, hold +2.7 ps in every mode and corner), clocks' port skew at every corner, electrical,
+DRC, LVS and routing; 24.07 mW. One fails: clock slew at TT, 69.5 ps on 12 register pins of
+``u_serializer``'s gated leaf. Its change-stage split put one buffer at the middle of the far
+registers, and they stand on both sides of the leaf buffer (x = 7 to 139 um around a buffer at
+51 um).
+
 Run T12 (top, L11's lane views)
 -------------------------------
 
-T10's arrangement with L11's views, the shared leaf split in the change stage, and eight threads.
-Its results are in the sign-off record below.
+T10's arrangement (the period-start flag on the tap) against L11's views, at eight threads, with
+the grouped leaf split and a clock-pin limit of 55 ps at SS in its change stage. The change stage
+first ran with the lane's 70 ps limit and was stopped in its first round, because at that limit
+it had only upsized ``clkbuf_leaf_32_clk_div2_regs`` again, as in T10; the run that counts split
+four leaves (``clkbuf_leaf_32`` into the seven registers 57 um south of its buffer).
 
-Unchecked here: the own checks on T10 and L10 (superseded by L11 and T12).
+.. list-table:: T12's change stage, on extracted wires
+   :header-rows: 1
+
+   * - Round
+     - Shift hold
+     - Setup (SS)
+     - Hold (FF)
+   * - 1
+     - +0.1 ps (5 clock leaves upsized, 4 split)
+     - -83.7 ps, 30 slew violations
+     - -56.2 ps
+   * - 2
+     - +4.4 ps
+     - -72.2 ps
+     - +4.5 ps
+   * - 3
+     - +4.6 ps
+     - -62.5 ps
+     - +4.6 ps
+   * - final check
+     - +4.2 ps
+     - -6.5 ps (fails)
+     - +4.2 ps
+
+The stage failed on its final check and wrote ``7_eco.odb`` from its third routed round; the final
+stage was run on it by make. The misses are the T10 paths from ``u_clocks/div2_start_q``.
+
+Sign-off run S9 (top T12)
+-------------------------
+
+``signoff run signoff/mccall_cpd.toml -j 12 --record``: S9_SUMMARY
+
+Own checks on L11 and T12 with S8's and S9's parasitics
+--------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check_floorplan.tcl``
+     - pass at both levels; top utilization 51.3%, lane 57.5%
+   * - ``check_slvt.tcl``
+     - pass, 0.0% at both levels
+   * - ``check_scan.py``
+     - lane: 4 chains shift; top: 36 chains shift (with the lanes)
+   * - ``check_clocks.sh``, lane
+     - func SS: ``clk_fast`` skew 121.7 ps (fail), crossing ``clk_fast`` to ``clk_div2`` 85.0 ps
+       (fail), insertion 460.5 / 506.1 / 462.3 ps pass; func FF pass (skew 72.2 ps); shift SS:
+       skew 161.1 ps and crossing 83.2 ps (fail); shift FF pass
+   * - ``check_clocks.sh``, top
+     - func SS: ``clk_fast`` insertion 661.5 ps (fail), ``clk_fast`` skew 462.4 ps and ``clk_div2``
+       skew 184.2 ps (fail), ``clk_div2`` insertion 699.1 ps, lanes' ``clk_div2`` 703.8 to 707.1 ps
+       and ``clk_div4`` 660.0 to 660.8 ps, crossings 54.1 and -65.9 ps pass
+   * - ``check_flat_timing.sh``
+     - func SS: ``clk_fast`` setup -207.2 ps on 131 endpoints (fail); FLAT_OTHER
+   * - ``check_crossing_arrivals.sh``
+     - CROSS_RESULT
+
+The flat setup miss runs from ``u_cfg/bus_wdata_q[16]`` through the top's ``max_cap2047``
+(BUFx24, one driver for the bus bit to all eight lanes) into ``u_lane7/hold6389``, an HB4 that the
+lane's hold repair put between the ``cfg_wdata[16]`` pin and its port buffer ``input12``. At SS the
+HB4 takes 604.4 ps there.
+
+Unchecked here: the own checks on T10, L10 and T11 (superseded), and ``make handoff`` on L11 and
+T12.

@@ -348,3 +348,33 @@ figure. Records of the runs that decided something are beside this table.
      - drc, lvs and routing pass
      - 7,856.5
      - T10_L11_T12_third_pass
+   * - L12
+     - cpd_lane
+     - change stage on L10's route with the tap delay and grouped split; stopped in round 2
+     - -173.3 (round 2, from u_clocks/rst_q)
+     - -
+     - -56.6 (FF, round 1)
+     - 0
+     - 0 router violations (round 1)
+     - -
+     - T10_L11_T12_third_pass
+   * - T12
+     - mccall_cpd
+     - GDS against L11's views (period-start flag on the tap, grouped leaf split, 55 ps clock-pin limit)
+     - -6.5 (change stage's final check, fails)
+     - -
+     - +4.2 (FF, change stage's final check)
+     - 0
+     - 0 router violations
+     - -
+     - T10_L11_T12_third_pass
+   * - S9
+     - mccall_cpd
+     - sign-off of T12, whole, recorded
+     - -6.5 (setup/func/SS, 3 endpoints)
+     - -0.015
+     - S9_HOLD
+     - -
+     - S9_DRC
+     - S9_AREA
+     - T10_L11_T12_third_pass

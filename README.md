@@ -6,55 +6,57 @@ estimates for 16 radio units, and the top (`mccall_cpd`) stores them in 16 SRAMs
 them to the calibration solver on AXI4-Stream. It is implemented in ASAP7 at 1228.8 MHz with
 the project's own Yosys and OpenROAD Tcl flow, driven by make.
 
-![Routed top, run T9](doc/images/mccall_cpd.png)
+![Routed top, run T12](doc/images/mccall_cpd.png)
 
-The picture is the routed top of run T9 from its GDS: the eight lanes stacked in the west
-column behind the port-buffer strip, the SRAM pairs and their channels east of them. Below it is
-the routed lane of run L9 (M4 to M6), both drawn by `scripts/layout_picture.py`.
+The picture is the routed top of run T12 from its GDS: the eight lanes stacked in the west
+column behind the port-buffer strip, the SRAM pairs and their channels east of them, under the
+M7 grid. Below it is the routed lane of run L11 (M4 to M6). Both are drawn by
+`scripts/layout_picture.py`.
 
-![Routed lane, run L9](doc/images/cpd_lane.png)
+![Routed lane, run L11](doc/images/cpd_lane.png)
 
-**Status: not signed off.** Both levels have GDS and a whole sign-off run (lane run S4, top run
-S5); neither says SIGNOFF PASS. Every miss stands in `signoff/pending` with its figure and cause.
+**Status: not signed off.** Both levels have GDS and a whole sign-off run of this pass (lane run
+S8 of run L11, top run S9 of run T12); neither says SIGNOFF PASS. The lane fails one check (clock
+slew at TT on 12 pins); the top fails setup by 6.5 ps on 3 endpoints, and its level check because
+the lane fails. Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 Figures name the run that made them (`runs/index.rst`). Sign-off figures come from the sign-off
 command on the final GDS and its own extraction; "own check" figures from the project's scripts
-on the final databases with sign-off's parasitics.
+on the final databases with sign-off's parasitics (runs S8 and S9).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, lane, every mode and corner | 0 ps | -0.5 ps func SS (1 endpoint from `cfg_wdata`) | S4 |
-| Hold, lane | 0 ps | -22.3 ps func FF (31 endpoints from `rst_n` and `cfg_*`), -12.7 ps shift FF | S4 |
-| Setup, top | 0 ps | +10.1 ps | S5 |
-| Hold, top | 0 ps | -36.3 ps FF, -27.7 ps TT (3 to 5 endpoints from `u_clocks/div2_start_q`) | S5 |
-| Port registers against the mean arrival | 40.7 ps | lane 67.3 ps at SS (miss) | S4 |
-| Clock-pin slew at TT | 60 ps | lane 105.3 ps on 30 pins; top 145.6 ps on 39 pins (miss) | S4, S5 |
-| Symbol time (bench) | 24,576 `clk_fast` cycles | 24,576 | S4, S5 bench |
+| Setup, lane, every mode and corner | 0 ps | +14.3 ps | S8 |
+| Hold, lane | 0 ps | +2.7 ps | S8 |
+| Setup, top | 0 ps | -6.5 ps func SS, 3 endpoints from `u_clocks/div2_start_q` into `u_cfg/bus_wdata_q` (miss) | S9 |
+| Hold, top | 0 ps | TOP_HOLD | S9 |
+| Port registers against the mean arrival | 40.7 ps | lane and top pass at every corner | S8, S9 |
+| Clock-pin slew at TT | 60 ps | lane 69.5 ps on 12 pins of one gated leaf (miss); top passes | S8, S9 |
+| Symbol time (bench) | 24,576 `clk_fast` cycles | 24,576 | S8, S9 bench |
 | Latency, last pilot in to first east beat | 120 cycles, the same every symbol | 101 on every checked symbol (19 symbols over 7 traffic runs) | top bench |
-| Lane power, static IR drop | 1.5% per level | 24.0 mW, passes | S4 |
-| Top power, static IR drop | 1.5% per level | not measured: the workload run fails on the final netlist (SRAM clock, below); own estimate 0.83% | S5, T9 |
-| Equivalence and gate-level runs, top | pass | synthesized netlist: gatesim passes; final: 2 SRAM clock pins differ, every gate-level run fails | S5 |
-| DRC, LVS, routing | clean | lane: all pass; top: LVS and routing pass, 32 M4.W.3 markers along the trunk | S4, S5 |
-| Electrical | clean | top passes (every port buffered); lane: `scan_out[0]` unbuffered | S4, S5 |
+| Power, static IR drop | 1.5% per level | lane 24.07 mW and top TOP_POWER mW; IR passes at both levels | S8, S9 |
+| Equivalence, RTL comparison, gate-level runs | pass | pass at both levels, final netlists included | S8, S9 |
+| DRC, LVS, routing | clean | lane: all pass; top: TOP_DRC | S8, S9 |
+| Electrical | clean | pass at both levels (every port buffered) | S8, S9 |
 | SLVT share | 28% | lane and top 0.0% | own check |
-| Lane utilization | 58% | 57.5% final | own check, L9 |
-| Top utilization | 52% | 54.2% final (miss by 0.2 points of the 2-point band) | own check, T9 |
-| `clk_fast` insertion | 600 ps from the top's pin | lane 440.5 ps from its own pin; top 647.4 ps at SS (miss), 437.5 ps at FF | own check |
-| Divided clock insertion | 715 ps | lanes 669 to 671 ps `clk_div2` from the top's pin; top's own `clk_div2` 768.1 ps (miss) | own check |
-| Skew per domain | 100 ps | lane 80.5 ps; top `clk_fast` 472.0 ps over every sink, the divider tap's registers included (miss) | own check |
-| Crossing arrival difference in a lane | 80 ps | 79.4 ps func SS, flat over all eight lanes; 77.8 ps shift SS in the lane alone (ungated pairs) | own check |
-| Crossing arrival difference lane to top | 100 ps | func SS: 63.1 ps top to lane, -34.7 ps lane to top; func FF: 110.9 ps top to lane (miss) | own check |
+| Lane utilization | 58% | 57.5% final | own check, L11 |
+| Top utilization | 52% +- 2% | 51.3% final | own check, T12 |
+| `clk_fast` insertion | 600 ps from the top's pin | lane 460.5 ps from its own pin; top 661.5 ps at SS (miss), 436.5 ps at FF | own check |
+| Divided clock insertion | 715 ps | at SS from the top's pin: top's `clk_div2` 699.1 ps; lanes' `clk_div2` 703.8 to 707.1 ps, `clk_div4` 660.0 to 660.8 ps | own check |
+| Skew per domain | 100 ps | lane `clk_fast` 121.7 ps func SS and 161.1 ps shift SS (miss), FF passes; top `clk_fast` 462.4 ps over every sink with the divider tap's registers, `clk_div2` 184.2 ps (miss) | own check |
+| Crossing arrival difference in a lane | 80 ps | lane alone: 85.0 ps func SS and 83.2 ps shift SS (miss), FF passes; flat: LANE_FLAT | own check |
+| Crossing arrival difference lane to top | 100 ps | BOUNDARY_FLAT | own check |
 | Scan shift, final databases | every chain | lane 4 chains pass; top 36 chains pass (with the lanes) | own check |
-| Flat timing | 0 ps | func SS `clk_fast` setup -196.3 ps (96 endpoints); hold -36.3 ps FF (miss); every driver annotated | own check |
-| Cells at synthesis | 52,000 lane, 24,000 top (planned) | 41,866 lane, 17,857 top | S4, S5 |
-| Coverage, lines / branches | 90% / 90% | pass at both levels | S4, S5 |
-| Mutants caught | 26 of 30, 14 of 20 in control | pass at both levels | S4, S5 |
+| Flat timing | 0 ps | func SS `clk_fast` setup -207.2 ps (131 endpoints, miss); FLAT_REST | own check |
+| Cells at synthesis | 52,000 lane, 24,000 top (planned) | 41,866 lane, 17,857 top | S8, S9 |
+| Coverage, lines / branches | 90% / 90% | pass at both levels | S8, S9 |
+| Mutants caught | 26 of 30, 14 of 20 in control | TOP_MUTANTS | S8, S9 |
 
-Measured outlines (runs L9 and T9): lane die 337.608 x 42.000 um (14,180 um2, goal 14,200), core
-336.528 x 40.770 um, 7,852 um2 of cells at sign-off; top die 470.016 x 354.240 um (166,498 um2,
-goal 169,500), core 465.696 x 349.920 um, 3,894 um2 of the top's own cells at sign-off.
+Measured outlines (runs L11 and T12): lane die 337.608 x 42.000 um (14,180 um2, goal 14,200), core
+336.528 x 40.770 um, 7,856.5 um2 of cells at sign-off; top die 470.016 x 358.560 um (168,529 um2,
+goal 169,500), core 465.696 x 354.240 um.
 
 ## RTL freeze
 
@@ -67,39 +69,50 @@ its commit message and in `runs/`.
 
 ## What is closed and what is open
 
-Closed in this pass: the lane's clock tree (a clock unit at the pin, no delay chain, 335.1 ps of
-`clk_fast` latency at SS against 570.8, divided registers within 1 ps between the modes); the
-top's binary trunk (lane pins 219.6 ps after the port at the tree stage), its divider tap with
-the divider's next-state registers, the port-buffer strip, the SRAM gap (no routing marker) and
-the M7 grid; repairs of both modes ahead of detailed routing and a change stage in rounds; the
-gate-level fault of the synthesized top; the latency check on every symbol; the flat timing
-script with every driver annotated; the crossing arrival-difference check; `make handoff`.
+Closed in earlier passes: the lane's clock unit at its pin, the top's binary trunk and divider
+tap, the port-buffer strip, the SRAM gap and the M7 grid, repairs of both modes ahead of detailed
+routing, the gate-level fault of the synthesized top, the latency check on every symbol, the flat
+timing and crossing checks, `make handoff`.
+
+Closed in this pass (record `runs/T10_L11_T12_third_pass.rst`):
+
+- The change stage's checks compared OpenSTA's seconds with a tolerance in ps, so they read
+  -0.0 ps and no round had repaired hold. They now work in ps: the top's hold misses (-36.3 ps
+  in S5) and the lane's input hold misses (-22.3 ps in S4) are gone.
+- The top's SRAM clock pins each have a buffer on an ungated leaf: equivalence, the RTL
+  comparison, the final netlist's gate-level runs, power and IR pass at the top. The trunk's
+  rule widens M6 and M7 only: no M4.W.3 marker.
+- The lane's port registers have a tap of their own, the registers behind outputs included:
+  port skew passes at both levels.
+- The change stage hands off its last routed database, never a timing session's copy, whose
+  extraction had dropped the router's patches (run L10's DRC, LVS and routing misses).
+- Clock leaves whose far registers stand over 40 um from their buffer are split (by side at the
+  top): the top's clock slew passes (145.6 ps in S5).
+- Every scan chain that ends on a flop with other loads reaches its port through a buffer.
+- The top's utilization is 51.3% (floorplan growth taken from T9's measured growth).
+- The own shift-mode checks clock every gated register (test_mode held at the bypass muxes).
 
 Open, each with its figure in `signoff/pending`:
 
-- SRAM clocks at the top. The tree stage joined each SRAM's clock pin to the nearest `clk_div2`
-  register's leaf, and for bank 1 that leaf is behind a clock gate: equivalence, the gate-level
-  runs, power and IR fail on it, and the SRAMs' pin load slows their leaves to 145.6 ps of slew.
-  The flow now joins them, through a buffer each, to leaves reached through buffers only; that
-  change and the trunk's M6/M7-only width (for the 32 M4.W.3 markers) are committed but not yet
-  built.
-- Top latency. The top's `clk_fast` registers reach 647.4 ps at SS and its `clk_div2` registers
-  768.1 ps, against 600 and 715. The lanes' divided registers meet 715 (669 to 671 ps).
-- Hold from the top's divider tap. `u_clocks/div2_start_q` into two registers on the tree misses
-  by 36.3 ps at FF, where the change stage's own extraction read -0.0 ps.
-- The lane's port registers sit 67.3 ps after the mean arrival (limit 40.7), which also sets
-  its input hold misses; one gated tree has 105.3 ps of clock slew; `scan_out[0]` has no buffer.
-  The hold delay cells that the lane put behind its `cfg_wdata` pins take 618.8 ps when the top's
-  one BUFx24 drives all eight lanes, so flat timing reads -196.3 ps of setup that the lane's view
-  does not show.
-- The crossing check misses func FF from the top's `clk_fast` registers to the lanes' by 10.9 ps
-  (the top's tree is balanced at SS), and the top's utilization is 54.2% against 52 +- 2%.
-- The lane's change stage of run L9 was taken from its first routed round after a script error
-  (see its record), so `make` rebuilds that stage with the committed scripts.
-- The shift mode's gated registers get no clock in the flow's OpenSTA, so the flow neither
-  repairs nor measures them in shift; sign-off times them.
-- `make handoff` builds every view, and its view check fails on the lane's clock-to-output arcs
-  (up to 29.0 ps between the Liberty model and the lane's own timing at SS).
+- Top setup, -6.5 ps on 3 endpoints: `u_clocks/div2_start_q` sits on the divider tap and the
+  hold delay on its one output net costs the `u_cfg/bus_wdata_q` paths their setup. Off the tap
+  (run T11) its input cone took the hold delay and read -224.2 ps.
+- Lane clock slew, 69.5 ps at TT on 12 registers of `u_serializer`'s gated leaf: the lane's
+  split puts one buffer between far registers on both sides of the leaf buffer; the grouped
+  split that closed the top is not yet run on the lane alone.
+- Clock targets of the own check: lane `clk_fast` skew 121.7 ps at SS (the port tap's registers
+  come out 35 ps before the mean on the routed wires) and the lane's `clk_fast` to `clk_div2`
+  crossing 85.0 ps; the top's `clk_fast` insertion 661.5 ps against 600 and its skew, which
+  counts the divider tap's registers.
+- Flat timing: `clk_fast` setup -207.2 ps at SS on 131 endpoints, from the top's cfg bus into
+  the lanes' cfg port registers. The lane's hold repair put HB4 cells on the nets between its
+  `cfg_wdata` pins and their port buffers; driven from the lane pin behind the top's one BUFx24
+  for all eight lanes, such a cell takes 604.4 ps flat, far more than the lane's view gives it.
+  The lane's next build keeps hold repair off its port nets.
+- The top levels check fails while the lane's own run fails.
+- `make handoff`'s view check on the lane's clock-to-output arcs (up to 29 ps at SS between the
+  model and the lane's own timing; inputs and setup and hold arcs agree without derates); not run
+  on this pass's views.
 - Not run: `make signoff` end to end from a clean checkout, and the release run.
 
 ## Documents
@@ -145,8 +158,8 @@ power-up run.
 | `make -C model` | the reference model's test cases in `tests/cases/` |
 
 Every stage rebuilds when the content of its inputs changes; a stage whose inputs come out the
-same leaves the later stages as they are. The lane runs at eight threads and the top at twelve,
-one after the other.
+same leaves the later stages as they are. The lane runs at six threads and the top at eight, so
+that both fit side by side on the machine's 15 cores.
 `build/` is a work folder and is never committed.
 
 ## Own checks
