@@ -20,10 +20,292 @@ send one every frame.
 
 The clock tree is built to the insertion delays that the specification gives from the macro's
 ``clk_fast`` pin (600 ps for ``clk_fast`` and 715 ps for the divided clocks). Balance your own
-``clk_fast`` tree to the macro's pin with that latency in mind. The first routed macro misses
-them: its registers sit well over 1 ns behind its ``clk_fast`` pin at SS (run S3 gives the
-figure), because each lane's registers sit 570.8 ps behind the lane's own pin (run E3). The
-hand-off Liberty carries the latency in its arcs; the open items in the README say what changes.
+``clk_fast`` tree to the macro's pin with that latency in mind. The routed macro of run T12
+meets the divided target (the top's ``clk_div2`` registers 699.1 ps and the lanes' divided
+registers 660.0 to 707.1 ps after the pin at SS) and misses the ``clk_fast`` one: its latest
+``clk_fast`` register sits 661.5 ps after the pin at SS and 436.5 ps at FF (own clock check with
+sign-off run S9's parasitics), because the lanes' registers sit about 335 ps behind their own
+pins and the trunk takes about 220 ps to reach them. The hand-off Liberty carries the latency in
+its arcs; the open items in the README say what changes.
+
+Crossing arrival differences
+----------------------------
+
+``scripts/check_crossing_arrivals.sh`` (run by ``make signoff``) times both final netlists flat
+with the sign-off command's parasitics of each level, every lane instance with its own SPEF path,
+and finds every pair of registers that a data path joins across a ``clk_fast``/divided boundary:
+within each lane (limit 80 ps) and from each lane to the top and back (limit 100 ps), in ``func``
+and ``shift`` at SS and FF. The difference is the capture register's clock arrival less the launch
+register's. In ``shift`` every register is on ``clk_fast``, and the pairs keep their functional
+clocks. The table gives, for each kind of pair, the worst of the eight lanes with the number of
+register pairs in each lane. Run T12 and lane run L11, with the parasitics of sign-off runs S9 and
+S8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Scope
+     - Launch to capture
+     - Pairs
+     - Worst (ps)
+     - Limit
+     - Register pair that sets it
+   * - func FF
+     - in a lane
+     - ``clk_div4`` to ``clk_div2``
+     - 5 a lane
+     - -7.7
+     - 80
+     - ``u_lane0/u_west_rx/abort_count_q[0]`` to ``u_lane0/u_lane_tx/abort_capture_q[0]``
+   * - func FF
+     - in a lane
+     - ``clk_div4`` to ``clk_fast``
+     - 109 a lane
+     - -45.6
+     - 80
+     - ``u_lane0/u_west_rx/beat_data_n[82]`` to ``u_lane0/u_serializer/data_q[82]``
+   * - func FF
+     - in a lane
+     - ``clk_fast`` to ``clk_div2``
+     - 441 a lane
+     - +40.2
+     - 80
+     - ``u_lane0/u_cancel_buffer/estimate_q[8]`` to ``u_lane0/u_canceller/in_q_q[8]``
+   * - func FF
+     - in a lane
+     - ``clk_fast`` to ``clk_div4``
+     - 3 a lane
+     - +27.6
+     - 80
+     - ``u_lane3/u_clocks/div4_rst_launch_q`` to ``u_lane3/u_clocks/div4_rst_capture_q``
+   * - func FF
+     - lane to top
+     - ``clk_div2`` to ``clk_div2``
+     - 141 a lane
+     - -63.1
+     - 100
+     - ``u_lane4/u_lane_tx/lane_symbol_done`` to ``u_bank4/done_q``
+   * - func FF
+     - lane to top
+     - ``clk_fast`` to ``clk_fast``
+     - 2 a lane
+     - -50.2
+     - 100
+     - ``u_lane5/u_clocks/phase_q[0]`` to ``u_clocks/lane_phase_q[10]``
+   * - func FF
+     - top
+     - ``clk_div2`` to ``clk_fast``
+     - 207
+     - -72.1
+     - none
+     - ``u_stream/decision_dropped_q`` to ``u_cfg/bus_wdata_q[6]``
+   * - func FF
+     - top
+     - ``clk_fast`` to ``clk_div2``
+     - 36
+     - +67.4
+     - none
+     - ``u_clocks/div2_rst_launch_q`` to ``u_clocks/div2_rst_capture_q``
+   * - func FF
+     - top to lane
+     - ``clk_fast`` to ``clk_fast``
+     - 39 a lane
+     - +55.2
+     - 100
+     - ``u_cfg/bus_addr_q[3]`` to ``u_lane4/u_cfg/port_addr_q[3]``
+   * - func SS
+     - in a lane
+     - ``clk_div4`` to ``clk_div2``
+     - 5 a lane
+     - +33.7
+     - 80
+     - ``u_lane5/u_west_rx/start_count_q[0]`` to ``u_lane5/u_lane_tx/start_capture_q[0]``
+   * - func SS
+     - in a lane
+     - ``clk_div4`` to ``clk_fast``
+     - 109 a lane
+     - -44.7
+     - 80
+     - ``u_lane0/u_west_rx/beat_data_n[36]`` to ``u_lane0/u_serializer/data_q[36]``
+   * - func SS
+     - in a lane
+     - ``clk_fast`` to ``clk_div2``
+     - 441 a lane
+     - +85.1 (miss)
+     - 80
+     - ``u_lane4/u_cancel_buffer/estimate_q[8]`` to ``u_lane4/u_canceller/in_q_q[8]``
+   * - func SS
+     - in a lane
+     - ``clk_fast`` to ``clk_div4``
+     - 3 a lane
+     - +44.7
+     - 80
+     - ``u_lane3/u_clocks/div4_rst_launch_q`` to ``u_lane3/u_clocks/div4_rst_capture_q``
+   * - func SS
+     - lane to top
+     - ``clk_div2`` to ``clk_div2``
+     - 141 a lane
+     - -80.8
+     - 100
+     - ``u_lane2/u_lane_tx/lane_symbol_done`` to ``u_bank2/done_q``
+   * - func SS
+     - lane to top
+     - ``clk_fast`` to ``clk_fast``
+     - 2 a lane
+     - +40.7
+     - 100
+     - ``u_lane2/u_clocks/phase_q[1]`` to ``u_clocks/lane_phase_q[5]``
+   * - func SS
+     - top
+     - ``clk_div2`` to ``clk_fast``
+     - 207
+     - -65.9
+     - none
+     - ``u_stream/decision_dropped_q`` to ``u_cfg/dropped_count_q[2]``
+   * - func SS
+     - top
+     - ``clk_fast`` to ``clk_div2``
+     - 36
+     - +54.1
+     - none
+     - ``u_clocks/div2_rst_launch_q`` to ``u_clocks/div2_rst_capture_q``
+   * - func SS
+     - top to lane
+     - ``clk_fast`` to ``clk_fast``
+     - 39 a lane
+     - -50.9
+     - 100
+     - ``u_cfg/bus_wdata_q[15]`` to ``u_lane2/u_cfg/port_wdata_q[15]``
+   * - shift FF
+     - in a lane
+     - ``clk_div4`` to ``clk_div2``
+     - 5 a lane
+     - -8.5
+     - 80
+     - ``u_lane0/u_west_rx/abort_count_q[0]`` to ``u_lane0/u_lane_tx/abort_capture_q[0]``
+   * - shift FF
+     - in a lane
+     - ``clk_div4`` to ``clk_fast``
+     - 109 a lane
+     - -45.5
+     - 80
+     - ``u_lane0/u_west_rx/beat_data_n[82]`` to ``u_lane0/u_serializer/data_q[82]``
+   * - shift FF
+     - in a lane
+     - ``clk_fast`` to ``clk_div2``
+     - 441 a lane
+     - +39.4
+     - 80
+     - ``u_lane3/u_cancel_buffer/estimate_q[8]`` to ``u_lane3/u_canceller/in_q_q[8]``
+   * - shift FF
+     - in a lane
+     - ``clk_fast`` to ``clk_div4``
+     - 3 a lane
+     - +27.5
+     - 80
+     - ``u_lane1/u_clocks/div4_rst_launch_q`` to ``u_lane1/u_clocks/div4_rst_capture_q``
+   * - shift FF
+     - lane to top
+     - ``clk_div2`` to ``clk_div2``
+     - 141 a lane
+     - -64.9
+     - 100
+     - ``u_lane5/u_lane_tx/lane_symbol_done`` to ``u_bank5/done_q``
+   * - shift FF
+     - lane to top
+     - ``clk_fast`` to ``clk_fast``
+     - 2 a lane
+     - -50.2
+     - 100
+     - ``u_lane5/u_clocks/phase_q[0]`` to ``u_clocks/lane_phase_q[10]``
+   * - shift FF
+     - top
+     - ``clk_div2`` to ``clk_fast``
+     - 207
+     - -69.5
+     - none
+     - ``u_stream/decision_dropped_q`` to ``u_cfg/bus_wdata_q[6]``
+   * - shift FF
+     - top
+     - ``clk_fast`` to ``clk_div2``
+     - 36
+     - +64.8
+     - none
+     - ``u_clocks/div2_rst_launch_q`` to ``u_clocks/div2_rst_capture_q``
+   * - shift FF
+     - top to lane
+     - ``clk_fast`` to ``clk_fast``
+     - 39 a lane
+     - +55.2
+     - 100
+     - ``u_cfg/bus_addr_q[3]`` to ``u_lane4/u_cfg/port_addr_q[3]``
+   * - shift SS
+     - in a lane
+     - ``clk_div4`` to ``clk_div2``
+     - 5 a lane
+     - +32.4
+     - 80
+     - ``u_lane0/u_west_rx/start_count_q[0]`` to ``u_lane0/u_lane_tx/start_capture_q[0]``
+   * - shift SS
+     - in a lane
+     - ``clk_div4`` to ``clk_fast``
+     - 109 a lane
+     - -44.2
+     - 80
+     - ``u_lane3/u_west_rx/beat_data_n[36]`` to ``u_lane3/u_serializer/data_q[36]``
+   * - shift SS
+     - in a lane
+     - ``clk_fast`` to ``clk_div2``
+     - 441 a lane
+     - +83.3 (miss)
+     - 80
+     - ``u_lane3/u_cancel_buffer/estimate_q[8]`` to ``u_lane3/u_canceller/in_q_q[8]``
+   * - shift SS
+     - in a lane
+     - ``clk_fast`` to ``clk_div4``
+     - 3 a lane
+     - +44.1
+     - 80
+     - ``u_lane0/u_clocks/div4_rst_launch_q`` to ``u_lane0/u_clocks/div4_rst_capture_q``
+   * - shift SS
+     - lane to top
+     - ``clk_div2`` to ``clk_div2``
+     - 141 a lane
+     - -84.0
+     - 100
+     - ``u_lane2/u_lane_tx/lane_symbol_done`` to ``u_bank2/done_q``
+   * - shift SS
+     - lane to top
+     - ``clk_fast`` to ``clk_fast``
+     - 2 a lane
+     - +40.7
+     - 100
+     - ``u_lane2/u_clocks/phase_q[1]`` to ``u_clocks/lane_phase_q[5]``
+   * - shift SS
+     - top
+     - ``clk_div2`` to ``clk_fast``
+     - 207
+     - -60.8
+     - none
+     - ``u_stream/decision_dropped_q`` to ``u_cfg/dropped_count_q[2]``
+   * - shift SS
+     - top
+     - ``clk_fast`` to ``clk_div2``
+     - 36
+     - +49.1
+     - none
+     - ``u_clocks/div2_rst_launch_q`` to ``u_clocks/div2_rst_capture_q``
+   * - shift SS
+     - top to lane
+     - ``clk_fast`` to ``clk_fast``
+     - 39 a lane
+     - -50.9
+     - 100
+     - ``u_cfg/bus_wdata_q[15]`` to ``u_lane2/u_cfg/port_wdata_q[15]``
+
+The lanes' ``clk_fast`` to ``clk_div2`` pairs miss at SS in both modes (85.1 ps and 83.3 ps); every
+boundary pair passes. The top's own pairs have no limit in the specification and are listed only.
 
 Resets
 ------

@@ -186,7 +186,38 @@ stage was run on it by make. The misses are the T10 paths from ``u_clocks/div2_s
 Sign-off run S9 (top T12)
 -------------------------
 
-``signoff run signoff/mccall_cpd.toml -j 12 --record``: S9_SUMMARY
+``signoff run signoff/mccall_cpd.toml -j 12 --record``: 28 checks pass, 2 fail. Passing: clocks
+(port skew, and clock slew at TT at every pin), hold +4.2 ps, electrical, equivalence, the RTL
+comparison, the gate-level runs on the final netlist, power 274.47 mW, IR, DRC, LVS, routing,
+bench, coverage, mutants, faults and goals. Failing: setup, -6.5 ps on 3 endpoints from
+``u_clocks/div2_start_q`` into ``u_cfg/bus_wdata_q`` (the change stage's own final check read the
+same -6.5 ps), and levels, because the lane's run S8 fails. Die 168,530 um2, 3,498.8 um2 of the
+top's own cells.
+
+Worst setup paths at SS
+-----------------------
+
+From the sign-off runs' ``timing/func/SS/setup.rpt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level (run)
+     - Startpoint
+     - Endpoint
+     - Arrival
+     - Slack
+   * - lane (S8)
+     - ``cfg_wdata[1]`` (input, budget from the mean register)
+     - ``u_cfg/port_wdata_q[1]``
+     - 1,054.0 ps
+     - +14.3 ps
+   * - top (S9)
+     - ``u_clocks/div2_start_q`` (divider tap)
+     - ``u_cfg/bus_wdata_q[1]``
+     - 1,271.8 ps
+     - -6.5 ps
+
 
 Own checks on L11 and T12 with S8's and S9's parasitics
 --------------------------------------------------------
@@ -211,9 +242,14 @@ Own checks on L11 and T12 with S8's and S9's parasitics
        skew 184.2 ps (fail), ``clk_div2`` insertion 699.1 ps, lanes' ``clk_div2`` 703.8 to 707.1 ps
        and ``clk_div4`` 660.0 to 660.8 ps, crossings 54.1 and -65.9 ps pass
    * - ``check_flat_timing.sh``
-     - func SS: ``clk_fast`` setup -207.2 ps on 131 endpoints (fail); FLAT_OTHER
+     - func SS: ``clk_fast`` setup -207.2 ps on 131 endpoints (fail); func FF passes (setup
+       +200.9 ps, hold +4.0 ps); shift SS and FF: timing passes (hold +4.9 and +4.0 ps), and 194
+       unconstrained endpoints fail the check: the clock gates' ``SE`` pins, which the shift
+       helper leaves free of case analysis so that the gates pass the clock
    * - ``check_crossing_arrivals.sh``
-     - CROSS_RESULT
+     - lanes' ``clk_fast`` to ``clk_div2``: 85.1 ps func SS and 83.3 ps shift SS (fail, from
+       ``u_cancel_buffer/estimate_q[8]`` to ``u_canceller/in_q_q[8]``), 40.2 and 39.4 ps at FF;
+       every other pair passes, boundary pairs within 84.0 ps (table in ``doc/integration.rst``)
 
 The flat setup miss runs from ``u_cfg/bus_wdata_q[16]`` through the top's ``max_cap2047``
 (BUFx24, one driver for the bus bit to all eight lanes) into ``u_lane7/hold6389``, an HB4 that the

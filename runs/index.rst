@@ -373,8 +373,8 @@ figure. Records of the runs that decided something are beside this table.
      - sign-off of T12, whole, recorded
      - -6.5 (setup/func/SS, 3 endpoints)
      - -0.015
-     - S9_HOLD
+     - +4.2
      - -
-     - S9_DRC
-     - S9_AREA
+     - drc, lvs and routing pass
+     - 3,498.8 (top's own cells)
      - T10_L11_T12_third_pass

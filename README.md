@@ -16,9 +16,9 @@ M7 grid. Below it is the routed lane of run L11 (M4 to M6). Both are drawn by
 ![Routed lane, run L11](doc/images/cpd_lane.png)
 
 **Status: not signed off.** Both levels have GDS and a whole sign-off run of this pass (lane run
-S8 of run L11, top run S9 of run T12); neither says SIGNOFF PASS. The lane fails one check (clock
-slew at TT on 12 pins); the top fails setup by 6.5 ps on 3 endpoints, and its level check because
-the lane fails. Every miss stands in `signoff/pending` with its figure and cause.
+S8 of run L11: 26 checks pass, 1 fails; top run S9 of run T12: 28 pass, 2 fail); neither says
+SIGNOFF PASS. The lane fails clock slew at TT on 12 pins; the top fails setup by 6.5 ps on 3
+endpoints, and its level check because the lane fails. Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -31,14 +31,14 @@ on the final databases with sign-off's parasitics (runs S8 and S9).
 | Setup, lane, every mode and corner | 0 ps | +14.3 ps | S8 |
 | Hold, lane | 0 ps | +2.7 ps | S8 |
 | Setup, top | 0 ps | -6.5 ps func SS, 3 endpoints from `u_clocks/div2_start_q` into `u_cfg/bus_wdata_q` (miss) | S9 |
-| Hold, top | 0 ps | TOP_HOLD | S9 |
+| Hold, top | 0 ps | +4.2 ps | S9 |
 | Port registers against the mean arrival | 40.7 ps | lane and top pass at every corner | S8, S9 |
 | Clock-pin slew at TT | 60 ps | lane 69.5 ps on 12 pins of one gated leaf (miss); top passes | S8, S9 |
 | Symbol time (bench) | 24,576 `clk_fast` cycles | 24,576 | S8, S9 bench |
 | Latency, last pilot in to first east beat | 120 cycles, the same every symbol | 101 on every checked symbol (19 symbols over 7 traffic runs) | top bench |
-| Power, static IR drop | 1.5% per level | lane 24.07 mW and top TOP_POWER mW; IR passes at both levels | S8, S9 |
+| Power, static IR drop | 1.5% per level | lane 24.07 mW and top 274.47 mW; IR passes at both levels | S8, S9 |
 | Equivalence, RTL comparison, gate-level runs | pass | pass at both levels, final netlists included | S8, S9 |
-| DRC, LVS, routing | clean | lane: all pass; top: TOP_DRC | S8, S9 |
+| DRC, LVS, routing | clean | pass at both levels | S8, S9 |
 | Electrical | clean | pass at both levels (every port buffered) | S8, S9 |
 | SLVT share | 28% | lane and top 0.0% | own check |
 | Lane utilization | 58% | 57.5% final | own check, L11 |
@@ -46,13 +46,13 @@ on the final databases with sign-off's parasitics (runs S8 and S9).
 | `clk_fast` insertion | 600 ps from the top's pin | lane 460.5 ps from its own pin; top 661.5 ps at SS (miss), 436.5 ps at FF | own check |
 | Divided clock insertion | 715 ps | at SS from the top's pin: top's `clk_div2` 699.1 ps; lanes' `clk_div2` 703.8 to 707.1 ps, `clk_div4` 660.0 to 660.8 ps | own check |
 | Skew per domain | 100 ps | lane `clk_fast` 121.7 ps func SS and 161.1 ps shift SS (miss), FF passes; top `clk_fast` 462.4 ps over every sink with the divider tap's registers, `clk_div2` 184.2 ps (miss) | own check |
-| Crossing arrival difference in a lane | 80 ps | lane alone: 85.0 ps func SS and 83.2 ps shift SS (miss), FF passes; flat: LANE_FLAT | own check |
-| Crossing arrival difference lane to top | 100 ps | BOUNDARY_FLAT | own check |
+| Crossing arrival difference in a lane | 80 ps | flat over all eight lanes: `clk_fast` to `clk_div2` 85.1 ps func SS and 83.3 ps shift SS (miss, 441 pairs a lane); FF passes (40.2 ps); every other pair passes | own check |
+| Crossing arrival difference lane to top | 100 ps | pass: lane to top -84.0 ps shift SS, top to lane -50.9 ps SS and +55.2 ps FF (table in `doc/integration.rst`) | own check |
 | Scan shift, final databases | every chain | lane 4 chains pass; top 36 chains pass (with the lanes) | own check |
-| Flat timing | 0 ps | func SS `clk_fast` setup -207.2 ps (131 endpoints, miss); FLAT_REST | own check |
+| Flat timing | 0 ps | func SS `clk_fast` setup -207.2 ps (131 endpoints, miss); func FF passes; shift: timing passes, 194 clock-gate test-enable pins unconstrained (miss) | own check |
 | Cells at synthesis | 52,000 lane, 24,000 top (planned) | 41,866 lane, 17,857 top | S8, S9 |
 | Coverage, lines / branches | 90% / 90% | pass at both levels | S8, S9 |
-| Mutants caught | 26 of 30, 14 of 20 in control | TOP_MUTANTS | S8, S9 |
+| Mutants caught | 26 of 30, 14 of 20 in control | pass at both levels | S8, S9 |
 
 Measured outlines (runs L11 and T12): lane die 337.608 x 42.000 um (14,180 um2, goal 14,200), core
 336.528 x 40.770 um, 7,856.5 um2 of cells at sign-off; top die 470.016 x 358.560 um (168,529 um2,
@@ -172,6 +172,7 @@ input.
 | `scripts/check_floorplan.tcl` | utilization, pin sides, macro order and orientation, channels, scan chains, routing layers |
 | `scripts/check_slvt.tcl` | SLVT share of the cells |
 | `scripts/check_clocks.sh` | insertion delay, skew and crossing arrival differences on a built tree, per mode and corner |
+| `scripts/shift_clock_gates.tcl` | (used by the clock, flat and crossing checks in shift) holds `test_mode` at the bypass muxes and leaves the clock gates' test enables free, so that OpenSTA passes the clock through the kit's gate; refuses a count of muxes that does not match |
 | `scripts/check_flat_timing.sh` | flat timing of the whole hierarchy with all 17 generated clocks, every driver with a load annotated |
 | `scripts/check_crossing_arrivals.sh` | every `clk_fast`/divided crossing pair within each lane (80 ps) and between each lane and the top (100 ps), flat, per mode and corner |
 | `scripts/check_views.tcl` | the lane's LEF and Liberty against its own layout and timing at each corner |
