@@ -504,6 +504,38 @@ as estimates to within 30 ps. The check also fails on a bad input. With the slow
 the fast one and the ``clk_fast`` pin of the abstract moved by 1 um, it reports that pin and
 863 arc edges, 569 of them setup and hold.
 
+The check was run again on the views of lane run L11, written by
+``make HANDOFF_AS_BUILT=1 handoff`` from the final databases of runs L11 and T12 (every view of
+the table above was written):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Abstract
+     - Setup and hold arcs
+     - Clock-to-output arcs
+     - Model less the lane's own arrival
+   * - SS
+     - size and 297 pins match
+     - all within tolerance
+     - 283 failures
+     - -27.0 to +56.0 ps (largest ``scan_out[0]`` rise)
+   * - TT
+     - size and 297 pins match
+     - all within tolerance
+     - 271 failures
+     - -17.0 to +35.3 ps (largest ``scan_out[0]`` rise)
+   * - FF
+     - size and 297 pins match
+     - all within tolerance
+     - 158 failures
+     - -11.6 to +24.2 ps (largest ``scan_out[0]`` rise)
+
+Every failure is on an output arc; the check compared 874 arc edges at each corner. The clock-to-output arcs still fail at every corner and ``make handoff``
+fails with them; the cause is not found. ``scan_out[0]`` now reaches its pin through the chain-end
+buffer of this pass.
+
 Not checked
 ~~~~~~~~~~~
 

@@ -256,5 +256,7 @@ The flat setup miss runs from ``u_cfg/bus_wdata_q[16]`` through the top's ``max_
 lane's hold repair put between the ``cfg_wdata[16]`` pin and its port buffer ``input12``. At SS the
 HB4 takes 604.4 ps there.
 
-Unchecked here: the own checks on T10, L10 and T11 (superseded), and ``make handoff`` on L11 and
-T12.
+``make HANDOFF_AS_BUILT=1 handoff`` on L11 and T12 wrote every view; its lane view check fails on
+output arcs only (283, 271 and 158 failures at SS, TT and FF; largest +56.0 ps, ``scan_out[0]``).
+
+Unchecked here: the own checks on T10, L10 and T11 (superseded).

@@ -110,9 +110,10 @@ Open, each with its figure in `signoff/pending`:
   for all eight lanes, such a cell takes 604.4 ps flat, far more than the lane's view gives it.
   The lane's next build keeps hold repair off its port nets.
 - The top levels check fails while the lane's own run fails.
-- `make handoff`'s view check on the lane's clock-to-output arcs (up to 29 ps at SS between the
-  model and the lane's own timing; inputs and setup and hold arcs agree without derates); not run
-  on this pass's views.
+- `make handoff` writes every view from the final databases of L11 and T12, and its view check
+  fails on the lane's clock-to-output arcs only: the model differs from the lane's own timing by
+  -27.0 to +56.0 ps at SS, -17.0 to +35.3 at TT and -11.6 to +24.2 at FF (largest `scan_out[0]`);
+  pins, size and every setup and hold arc agree. The cause is not found.
 - Not run: `make signoff` end to end from a clean checkout, and the release run.
 
 ## Documents
