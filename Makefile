@@ -94,7 +94,7 @@ ECO_FILES_cpd_lane := eco/clock_edits.tcl
 ECO_FILES_mccall_cpd := eco/clock_edits.tcl
 define eco_rules
 $(BUILD)/$(1)/7_eco.sha256: $(BUILD)/$(1)/7_route.odb FORCE
-	@$$(STAMP) $$@ $$< $(ECO_$(1)) $(ECO_FILES_$(1)) $(SDC_$(1)) $(SHIFT_SDC_$(1)) flow/scripts/7_eco.tcl flow/scripts/7_eco.sh flow/scripts/legalize.tcl flow/scripts/extract.tcl $(call level_settings,$(1))
+	@$$(STAMP) $$@ $$< $(ECO_$(1)) $(ECO_FILES_$(1)) $(SDC_$(1)) $(SHIFT_SDC_$(1)) flow/scripts/7_eco.tcl flow/scripts/7_eco.sh flow/scripts/legalize.tcl flow/scripts/tap_crossings.tcl flow/scripts/extract.tcl $(call level_settings,$(1))
 
 $(BUILD)/$(1)/7_eco.odb: $(BUILD)/$(1)/7_eco.sha256
 	$(call run_stage,$(1),7_eco,ECO_SCRIPT=$(ECO_$(1)) SHIFT_SDC_FILE=$(SHIFT_SDC_$(1)) OPENROAD=$(OPENROAD) bash flow/scripts/7_eco.sh)
@@ -108,8 +108,8 @@ $(call synth_rules,$(1))
 $(call stage_rules,$(1),2_floorplan,$(BUILD)/$(1)/1_synth.v,$(SDC_$(1)))
 $(call stage_rules,$(1),3_pdn,$(BUILD)/$(1)/2_floorplan.odb,)
 $(call stage_rules,$(1),4_place,$(BUILD)/$(1)/3_pdn.odb,$(SDC_$(1)) flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl scripts/check_placed.tcl $(PLACE_FILES_$(1)))
-$(call hold_stage_rules,$(1),5_cts,$(BUILD)/$(1)/4_place.odb,$(SDC_$(1)) flow/scripts/legalize.tcl)
-$(call groute_stage_rules,$(1),6_groute,$(BUILD)/$(1)/5_cts.odb,$(SDC_$(1)) $(SHIFT_SDC_$(1)) flow/scripts/legalize.tcl)
+$(call hold_stage_rules,$(1),5_cts,$(BUILD)/$(1)/4_place.odb,$(SDC_$(1)) flow/scripts/legalize.tcl flow/scripts/tap_crossings.tcl)
+$(call groute_stage_rules,$(1),6_groute,$(BUILD)/$(1)/5_cts.odb,$(SDC_$(1)) $(SHIFT_SDC_$(1)) flow/scripts/legalize.tcl flow/scripts/tap_crossings.tcl)
 $(call stage_rules,$(1),7_route,$(BUILD)/$(1)/6_groute.odb,)
 $(call eco_rules,$(1))
 $(call stage_rules,$(1),8_final,$(BUILD)/$(1)/7_eco.odb,$(SDC_$(1)) flow/scripts/gds.py flow/scripts/extract.tcl $(layout_of_$(1)))

@@ -249,11 +249,15 @@ proc eco_port_tap_delay {} {
     }
 }
 
-# The edits of the first round: in shift, port registers first, then the slow leaves; in func, at
-# the slow corner alone, the port tap's delay
+# The edits of the first round: in shift, the level's own edits (eco_level_edits, if its change
+# script defines it), port registers, then the slow leaves; in func, at the slow corner alone, the
+# port tap's delay
 proc eco_timed {} {
     global phase
     if {$phase eq "shift"} {
+        if {[info procs eco_level_edits] ne ""} {
+            eco_level_edits
+        }
         eco_port_tap
         eco_upsize_clock_leaves
         eco_split_clock_leaves

@@ -8,3 +8,68 @@ set eco_cap_margin 10
 set eco_max_utilization 75
 
 source [file join [file dirname [info script]] clock_edits.tcl]
+
+# The lane's clock leaves are split by side, a buffer for each group of far registers. Run L11 put
+# one buffer at the middle of u_serializer's far registers, which stand on both sides of the leaf
+# buffer, and its slew stayed at 69.5 ps at TT (sign-off run S8); the grouped split closed the
+# top's leaves (run T12, sign-off S9).
+set eco_leaf_split_groups 1
+
+# No hold cell on an input port's net. The tree stage's hold repair put HB4 cells between the
+# cfg_wdata pins and their port buffers (u_lane7/hold6389 before input12 in run L11); driven from
+# the lane pin behind the top's one BUFx24 for all eight lanes, such a cell takes 604.4 ps at SS
+# in flat timing (own check on S8 and S9), far more than the lane's view gives it. The placement
+# stage keeps these nets out of repair (place_keep_input_port_nets); every change session keeps
+# them so too, and the first shift session removes any hold cell found there, so that hold repair
+# delays these paths behind the port buffer.
+proc eco_input_port_bterms {} {
+    global block
+    set bterms {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] ||
+                [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] eq "clk_fast"} {
+            continue
+        }
+        lappend bterms $bterm
+    }
+    return $bterms
+}
+set_dont_touch [lmap bterm [eco_input_port_bterms] {get_nets [[$bterm getNet] getName]}]
+
+proc eco_level_edits {} {
+    global block eco_nets hold_delay_cells
+    set removed 0
+    for {set pass 0} {$pass < 8} {incr pass} {
+        set names {}
+        foreach bterm [eco_input_port_bterms] {
+            foreach iterm [[$bterm getNet] getITerms] {
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] getName] in $hold_delay_cells && [$iterm isInputSignal]} {
+                    lappend names [$inst getName]
+                }
+            }
+        }
+        if {[llength $names] == 0} {
+            break
+        }
+        # An empty list would strip every buffer of the block
+        unset_dont_touch [lmap bterm [eco_input_port_bterms] {get_nets [[$bterm getNet] getName]}]
+        remove_buffers {*}$names
+        set_dont_touch [lmap bterm [eco_input_port_bterms] {get_nets [[$bterm getNet] getName]}]
+        incr removed [llength $names]
+    }
+    set left 0
+    foreach bterm [eco_input_port_bterms] {
+        lappend eco_nets [$bterm getNet]
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] in $hold_delay_cells} {
+                incr left
+            }
+        }
+    }
+    puts "eco: $removed hold cells removed from input port nets, $left left"
+    if {$left > 0} {
+        error "eco: $left hold cells are still on input port nets"
+    }
+}

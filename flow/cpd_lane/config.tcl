@@ -69,6 +69,9 @@ set scan_families {clk_fast fast clk_div* divided}
 set place_dont_use [concat $synth_dont_use {*_ASAP7_75t_SL}]
 set place_port_buffer BUFx4_ASAP7_75t_R
 set place_static_inputs {test_mode scan_en}
+# Keep every input port's net, pin to port buffer, out of repair (hold cells there cost 604.4 ps
+# at SS in flat timing behind the top's bus buffers, run L11)
+set place_keep_input_port_nets 1
 
 # The scan enable stays free of case analysis in the flow: repair buffers its net (about 11,800 scan
 # flops, which one port buffer drove at 57 ns of slew) and hold repair times the shift paths

@@ -94,20 +94,23 @@ set place_cap_margin 20
 set check_macro_orientations [dict create cpd_lane R0 $sram {MY R0}]
 
 # Clock unit beside the clk_fast pin
-# The registers of the divider's next-state logic (frame-sync capture, phase, hold, the first two
-# reset-chain stages and the period-start flag) join the divider flop on its tap. On the tree,
+# The registers of the divider's next-state logic (frame-sync capture, phase, hold and the first
+# two reset-chain stages) join the divider flop on its tap. On the tree,
 # frame_sync_q launched into the divider flop after the whole clk_fast tree and the trunk's delay,
 # and missed setup by 27.8 ps at the tree stage of run T9; alone on the tap, it took 560 ps of hold
 # buffers for the phase registers, which share its logic cone, and missed by 9.0 ps.
-# The period-start flag stays on the tap as well. From the tap its one output net to the cfg and
-# reset registers took four HB4 hold cells, which cost those paths 70.3 ps of setup at SS in the
-# first round of run T10's change stage; its third round met both (+0.65 ps setup, +1.9 ps hold in
-# sign-off run S6). On the tree instead (run T11), its input cone, which it shares with the phase
-# registers, needed the hold delay, and the routed top read -224.2 ps of setup into it.
+# The period-start flag stands on the tree. From the tap, its one output net to the cfg and reset
+# registers took the tap-to-tree hold delay, which left -6.5 ps of setup into u_cfg/bus_wdata_q
+# (sign-off run S9 of run T12). On the tree, its own data pin takes that delay instead
+# (hold_tap_crossing_pins): run T11 had left it to the generic hold repair, which put eleven HB4
+# cells into the input cone that the flag shares with the phase registers and cost them 224.2 ps
+# of setup on the routed wires.
 set clock_control_registers {
-    u_clocks/frame_sync_q* u_clocks/phase_q* u_clocks/hold_q* u_clocks/div2_start_q*
+    u_clocks/frame_sync_q* u_clocks/phase_q* u_clocks/hold_q*
     u_clocks/reset_chain?0?$* u_clocks/reset_chain?1?$*
 }
+set hold_tap_crossing_pins {u_clocks/div2_start_q*/D}
+set hold_tap_crossing_cell HB4xp67_ASAP7_75t_R
 set clock_unit_cells [concat {u_clocks/div2_q* u_clocks/u_div2_mux/* u_clocks/u_div2_root/*} $clock_control_registers]
 set clock_unit_nets {u_clocks/div2_q}
 set clock_unit_offset 3.0

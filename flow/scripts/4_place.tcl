@@ -76,6 +76,25 @@ global_connect
 read_sdc $::env(SDC_FILE)
 source $flow_dir/../scripts/check_placed.tcl
 
+# A level that sets place_keep_input_port_nets keeps every input port's net, from its pin to its
+# one port buffer, out of the later repairs, which persist the flag in the database. Hold repair
+# at the lane's tree stage had put HB4 cells on those nets (run L11), where the top's long bus
+# wires drive them: 604.4 ps at SS in flat timing for one such cell.
+if {[info exists place_keep_input_port_nets] && $place_keep_input_port_nets} {
+    set kept {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] ||
+                [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] eq $cts_root_port ||
+                [llength [$net getITerms]] != 1} {
+            continue
+        }
+        lappend kept [get_nets [$net getName]]
+    }
+    set_dont_touch $kept
+    puts "place: [llength $kept] input port nets kept out of repair"
+}
+
 # Report and save
 estimate_parasitics -placement
 report_design_area

@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/scripts/kit.tcl
 source $flow_dir/scripts/legalize.tcl
+source $flow_dir/scripts/tap_crossings.tcl
 source $flow_dir/scripts/report.tcl
 source $flow_dir/$::env(LEVEL)/config.tcl
 set build_dir $::env(BUILD_DIR)
@@ -701,6 +702,7 @@ puts [format "cts: %d SLVT cells of %d (%.1f%%), %d swapped back to LVT" \
 
 # Repair hold at this corner too, then legalize
 unset_dont_use [get_lib_cells $hold_delay_cells]
+hold_tap_crossings $cts_hold_margin
 repair_timing -hold -hold_margin $cts_hold_margin -max_utilization $cts_max_utilization
 legalize
 check_placement -verbose

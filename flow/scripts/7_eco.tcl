@@ -15,6 +15,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/scripts/kit.tcl
 source $flow_dir/scripts/extract.tcl
 source $flow_dir/scripts/legalize.tcl
+source $flow_dir/scripts/tap_crossings.tcl
 source $flow_dir/scripts/report.tcl
 source $flow_dir/$::env(LEVEL)/config.tcl
 set build_dir $::env(BUILD_DIR)
@@ -163,6 +164,7 @@ if {!$check_only && (!$clean || $clock_edits)} {
     switch $phase {
         shift {
             unset_dont_use [get_lib_cells $hold_delay_cells]
+            hold_tap_crossings $eco_hold_margin
             repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $eco_max_utilization
         }
         func {
@@ -172,6 +174,7 @@ if {!$check_only && (!$clean || $clock_edits)} {
         }
         hold {
             unset_dont_use [get_lib_cells $hold_delay_cells]
+            hold_tap_crossings $eco_hold_margin
             repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $eco_max_utilization
         }
     }
