@@ -201,12 +201,50 @@ set setup_text [sta::redirect_string_end]
 judge "check_setup errors" [expr {$setup_failed ? $message : 0}] "0" [expr {!$setup_failed}]
 set setup_items 0
 set unparsed 0
+set setup_counts [dict create]
+set setup_lists [dict create]
+set item ""
 foreach line [split $setup_text "\n"] {
     if {[regexp {There (?:are|is) ([0-9]+) (.*?)\.?$} $line -> count item]} {
-        judge $item $count "0" [expr {$count == 0}]
+        dict set setup_counts $item $count
+        dict set setup_lists $item {}
         incr setup_items
-    } elseif {[string trim $line] ne "" && ![regexp {^\s} $line] && [incr unparsed] <= 5} {
+    } elseif {$item ne "" && [regexp {^\s+(\S+)\s*$} $line -> name]} {
+        dict lappend setup_lists $item $name
+    } elseif {[string trim $line] ne "" && [incr unparsed] <= 5} {
         puts "$prefix: unparsed check_setup line: $line"
+    }
+}
+# In shift, the clock gates' test enables stay free of case analysis, so that OpenSTA passes the
+# clock through the kit's gate (scripts/shift_clock_gates.tcl), and they count as unconstrained
+# endpoints. test_mode, which drives them, is static through shift and held at 1 by the sign-off
+# command's case analysis at the port. They are counted and named apart; every other unconstrained
+# endpoint fails.
+dict for {item count} $setup_counts {
+    set names [dict get $setup_lists $item]
+    if {[llength $names] != $count} {
+        puts "$prefix: check_setup counts $count $item and lists [llength $names]"
+        incr unparsed
+    }
+    if {$mode eq "shift" && $item eq "unconstrained endpoints"} {
+        set enables {}
+        set others {}
+        foreach name $names {
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] == 1 && [get_property $pin lib_pin_name] eq "SE" &&
+                    [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                lappend enables $name
+            } else {
+                lappend others $name
+            }
+        }
+        puts "$prefix: [llength $enables] clock-gate test enables left free in shift, such as [lrange $enables 0 1]"
+        judge "unconstrained endpoints but the gates' enables" [llength $others] "0" [expr {[llength $others] == 0}]
+        if {[llength $others] > 0} {
+            puts "$prefix: unconstrained, such as [lrange $others 0 4]"
+        }
+    } else {
+        judge $item $count "0" [expr {$count == 0}]
     }
 }
 judge "unparsed check_setup lines" $unparsed "0" [expr {$unparsed == 0}]
