@@ -533,8 +533,34 @@ the table above was written):
      - -11.6 to +24.2 ps (largest ``scan_out[0]`` rise)
 
 Every failure is on an output arc; the check compared 874 arc edges at each corner. The clock-to-output arcs still fail at every corner and ``make handoff``
-fails with them; the cause is not found. ``scan_out[0]`` now reaches its pin through the chain-end
-buffer of this pass.
+fails with them. ``scan_out[0]`` now reaches its pin through the chain-end buffer of this pass.
+
+Cause of the output-arc differences
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read in the source of OpenSTA's timing-model writer (the public OpenSTA repository's search
+module that makes timing models) and measured on the L11 views at SS:
+
+- The writer sets the SDC's port delays, port loads and derates aside while it works, so each
+  output is timed with no external load and no derate.
+- Each clock-to-output table is that arrival plus the output driver's own delay at the table's
+  load less its delay at the port's load, which is zero once ``set_load`` is set aside; the lane's
+  own wire on the output net is left out of the driver's load.
+- With the lane timed at no external load, every output of the L11 views with a BUFx4 driver reads
+  8.2 to 11.1 ps more in the model at its own net load than in the lane (median 10.4 ps over 144
+  outputs), and ``scan_out[0]``, whose last driver is an HB4 hold cell, 53.1 ps more: the driver's
+  delay from no load to its net load is counted on top of an arrival that already includes it.
+- At the 5 fF that the check uses, outputs whose driver stands far from its pin read less in the
+  model: ``lane_symbol_error``'s BUFx4 stands 130 um from its pin with 25.7 fF of wire, and the
+  model leaves out how those 5 fF slow that wire (-27.0 ps).
+
+The check compares what the top's timing sees, the model at the top's load, with the lane's own
+timing at that load, so it keeps its tolerance and keeps failing. The differences shrink with
+output buffers placed at their pins and no hold cell as an output's last driver; neither is done
+in the lane's flow (one output, ``scan_out[0]``, had such a cell in L11). Until then the lane's
+output arcs stand within the figures of the table above, and flat timing, which reads the lane's
+netlist and parasitics in place of the model, is the check that the top's outputs from the lanes
+are met.
 
 Not checked
 ~~~~~~~~~~~

@@ -9,6 +9,10 @@ set eco_max_utilization 75
 
 source [file join [file dirname [info script]] clock_edits.tcl]
 
+# The lane judges its clock pins at 55 ps at SS, as the top does: a pin under the default 70 ps at SS
+# read 69.5 ps at TT against the 60 ps limit in L11 (sign-off run S8).
+set eco_clock_slew_ps 55
+
 # The lane's clock leaves are split by side, a buffer for each group of far registers. Run L11 put
 # one buffer at the middle of u_serializer's far registers, which stand on both sides of the leaf
 # buffer, and its slew stayed at 69.5 ps at TT (sign-off run S8); the grouped split closed the
