@@ -6,8 +6,12 @@
 # larger buffer of its flavour. This runs in the shift session only, after extraction.
 set eco_clock_slew_ps 70
 set eco_clock_upsize {BUFx4 BUFx8 BUFx8 BUFx12 BUFx12 BUFx16f BUFx16f BUFx24}
+# The port tap is balanced by the tree stage against the mean register: the first trial of run L13
+# upsized it at a 55 ps limit, its registers then came earlier, hold repair put four HB4 cells on
+# u_clocks/rst_q's one output net and setup from it fell to -248.3 ps. Neither edit touches it.
+set eco_clock_fixed_drivers {port_tap}
 proc eco_upsize_clock_leaves {} {
-    global phase block eco_nets eco_clock_slew_ps eco_clock_upsize
+    global phase block eco_nets eco_clock_slew_ps eco_clock_upsize eco_clock_fixed_drivers
     if {$phase ne "shift"} {
         return
     }
@@ -26,6 +30,10 @@ proc eco_upsize_clock_leaves {} {
     set db [ord::get_db]
     dict for {name inst} $drivers {
         set master [[$inst getMaster] getName]
+        if {$name in $eco_clock_fixed_drivers} {
+            puts "eco: clock driver $name ($master) is balanced by the tree stage, left as it is"
+            continue
+        }
         if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(R|L|SL)$} $master -> size flavour]} {
             puts "eco: clock driver $name ($master) is no buffer, left as it is"
             continue
@@ -137,6 +145,7 @@ set eco_leaf_split_buffer BUFx8_ASAP7_75t_L
 # and its slew stayed at 69.5 ps at TT (sign-off run S8).
 proc eco_split_clock_leaves {} {
     global block eco_clock_slew_ps eco_leaf_max_distance eco_leaf_split_buffer eco_leaf_split_groups
+    global eco_clock_fixed_drivers
     set dbu [$block getDbUnitsPerMicron]
     set slow_nets {}
     foreach pin [get_pins -hierarchical */CLK] {
@@ -153,7 +162,8 @@ proc eco_split_clock_leaves {} {
                 set driver $iterm
             }
         }
-        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] ||
+                [[$driver getInst] getName] in $eco_clock_fixed_drivers} {
             continue
         }
         lassign [$driver getAvgXY] found driver_x driver_y

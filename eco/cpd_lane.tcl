@@ -26,19 +26,30 @@ set eco_leaf_split_groups 1
 # stage keeps these nets out of repair (place_keep_input_port_nets); every change session keeps
 # them so too, and the first shift session removes any hold cell found there, so that hold repair
 # delays these paths behind the port buffer.
-proc eco_input_port_bterms {} {
-    global block
-    set bterms {}
+# Input nets whose one load is the port buffer (or a hold cell before it) are kept; the others,
+# the scan inputs that feed their chain's first flop directly, are released, since that flop needs
+# its hold delay on the port's net in shift (placement had kept them too, and left scan_in[0] at
+# -106.1 ps of shift hold at SS in the first trial of run L13).
+proc eco_input_port_bterms {{kind kept}} {
+    global block hold_delay_cells
+    set kept {}
+    set released {}
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
         if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] ||
                 [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] eq "clk_fast"} {
             continue
         }
-        lappend bterms $bterm
+        set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+        if {[llength $masters] == 1 && ([string match BUF* [lindex $masters 0]] || [lindex $masters 0] in $hold_delay_cells)} {
+            lappend kept $bterm
+        } else {
+            lappend released $bterm
+        }
     }
-    return $bterms
+    return [expr {$kind eq "kept" ? $kept : $released}]
 }
+unset_dont_touch [lmap bterm [eco_input_port_bterms released] {get_nets [[$bterm getNet] getName]}]
 set_dont_touch [lmap bterm [eco_input_port_bterms] {get_nets [[$bterm getNet] getName]}]
 
 proc eco_level_edits {} {
@@ -72,7 +83,8 @@ proc eco_level_edits {} {
             }
         }
     }
-    puts "eco: $removed hold cells removed from input port nets, $left left"
+    puts "eco: $removed hold cells removed from input port nets, $left left,\
+        [llength [eco_input_port_bterms released]] input nets released"
     if {$left > 0} {
         error "eco: $left hold cells are still on input port nets"
     }
