@@ -145,7 +145,11 @@ set eco_leaf_split_buffer BUFx8_ASAP7_75t_L
 # and its slew stayed at 69.5 ps at TT (sign-off run S8).
 proc eco_split_clock_leaves {} {
     global block eco_clock_slew_ps eco_leaf_max_distance eco_leaf_split_buffer eco_leaf_split_groups
-    global eco_clock_fixed_drivers
+    global eco_clock_fixed_drivers eco_leaf_split
+    if {[info exists eco_leaf_split] && !$eco_leaf_split} {
+        puts "eco: clock leaves are not split at this level"
+        return
+    }
     set dbu [$block getDbUnitsPerMicron]
     set slow_nets {}
     foreach pin [get_pins -hierarchical */CLK] {

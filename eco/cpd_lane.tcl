@@ -13,11 +13,13 @@ source [file join [file dirname [info script]] clock_edits.tcl]
 # read 69.5 ps at TT against the 60 ps limit in L11 (sign-off run S8).
 set eco_clock_slew_ps 55
 
-# The lane's clock leaves are split by side, a buffer for each group of far registers. Run L11 put
-# one buffer at the middle of u_serializer's far registers, which stand on both sides of the leaf
-# buffer, and its slew stayed at 69.5 ps at TT (sign-off run S8); the grouped split closed the
-# top's leaves (run T12, sign-off S9).
-set eco_leaf_split_groups 1
+# The lane's clock leaves are upsized, never split. On the routed wires of run L13 before the
+# change stage, two pins of u_serializer read 64.4 ps at TT, on a leaf that the tree stage had
+# already split (clock_leaf_split_43173); every other clock pin read under 57 ps. Splitting that
+# leaf again by side (second and third trials of L13) put a buffer ahead of registers that
+# u_clocks/rst_q feeds, hold repair then delayed rst_q's output net, and setup from it fell to
+# -55.7 ps on the routed wires.
+set eco_leaf_split 0
 
 # No hold cell on an input port's net. The tree stage's hold repair put HB4 cells between the
 # cfg_wdata pins and their port buffers (u_lane7/hold6389 before input12 in run L11); driven from

@@ -169,8 +169,15 @@ if {!$check_only && (!$clean || $clock_edits)} {
         }
         func {
             repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-            repair_timing -setup -setup_margin $eco_setup_margin -max_passes $cts_repair_passes \
-                -max_utilization $eco_max_utilization
+            # Rebuffering reads the global routes, and one of a rerouted net can lack a pin: the third
+            # trial of run L13 stopped on RSZ-0074 in its second round. Repair again without
+            # rebuffering then.
+            if {[catch {repair_timing -setup -setup_margin $eco_setup_margin -max_passes $cts_repair_passes \
+                    -max_utilization $eco_max_utilization} message]} {
+                puts "eco: setup repair stopped ($message), repaired again without rebuffering"
+                repair_timing -setup -setup_margin $eco_setup_margin -max_passes $cts_repair_passes \
+                    -max_utilization $eco_max_utilization -skip_buffering
+            }
         }
         hold {
             unset_dont_use [get_lib_cells $hold_delay_cells]
