@@ -152,6 +152,24 @@ proc session_check {} {
 lassign [session_check] clean text
 puts "eco: $phase check before repair: $text"
 
+# A repair reads the global route of each net it changes, and after a round's detailed route one can
+# lack a pin: the second round of the third and fourth trials of run L13 stopped on RSZ-0074 (net
+# net2636, a route to 1 of its 3 pins), with and without rebuffering. Then route every net
+# globally again and repeat the repair once.
+proc eco_repair {args} {
+    if {![catch {repair_timing {*}$args} message]} {
+        return
+    }
+    if {![string match *RSZ-0074* $message]} {
+        error $message
+    }
+    puts "eco: repair stopped ($message); every net routed globally again and the repair repeated"
+    global_route -end_incremental -allow_congestion
+    global_route -allow_congestion
+    global_route -start_incremental
+    repair_timing {*}$args
+}
+
 # Repair only what fails on the extracted wires
 # The first round's shift and func sessions always run, since the change script's clock edits are
 # made there once
@@ -165,24 +183,17 @@ if {!$check_only && (!$clean || $clock_edits)} {
         shift {
             unset_dont_use [get_lib_cells $hold_delay_cells]
             hold_tap_crossings $eco_hold_margin
-            repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $eco_max_utilization
+            eco_repair -hold -hold_margin $eco_hold_margin -max_utilization $eco_max_utilization
         }
         func {
             repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-            # Rebuffering reads the global routes, and one of a rerouted net can lack a pin: the third
-            # trial of run L13 stopped on RSZ-0074 in its second round. Repair again without
-            # rebuffering then.
-            if {[catch {repair_timing -setup -setup_margin $eco_setup_margin -max_passes $cts_repair_passes \
-                    -max_utilization $eco_max_utilization} message]} {
-                puts "eco: setup repair stopped ($message), repaired again without rebuffering"
-                repair_timing -setup -setup_margin $eco_setup_margin -max_passes $cts_repair_passes \
-                    -max_utilization $eco_max_utilization -skip_buffering
-            }
+            eco_repair -setup -setup_margin $eco_setup_margin -max_passes $cts_repair_passes \
+                -max_utilization $eco_max_utilization
         }
         hold {
             unset_dont_use [get_lib_cells $hold_delay_cells]
             hold_tap_crossings $eco_hold_margin
-            repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $eco_max_utilization
+            eco_repair -hold -hold_margin $eco_hold_margin -max_utilization $eco_max_utilization
         }
     }
 
