@@ -54,8 +54,58 @@ proc eco_input_port_bterms {{kind kept}} {
 unset_dont_touch [lmap bterm [eco_input_port_bterms released] {get_nets [[$bterm getNet] getName]}]
 set_dont_touch [lmap bterm [eco_input_port_bterms] {get_nets [[$bterm getNet] getName]}]
 
+# The reset port register u_clocks/rst_q, on the port tap, drives the lane's whole reset tree
+# through one inverter. Hold repair kept putting HB4 cells on its output net for the one register
+# on the inverter's own net, u_clocks/stretch_q[0] (about 10 ps at FF), and each cost the whole
+# tree over 110 ps of setup: -57.0 ps into u_ifft and u_pilot_strip in round 2 of the fourth trial
+# of run L13. The first shift session removes those cells and keeps the register's output net;
+# stretch_q[0] takes its delay on its own data pin, before every hold repair.
+set eco_kept_register_outputs {u_clocks/rst_q*/QN}
+set hold_tap_crossing_pins {u_clocks/stretch_q?0?*/D}
+set hold_tap_crossing_cell HB1xp67_ASAP7_75t_R
+proc eco_kept_output_nets {} {
+    global eco_kept_register_outputs
+    set nets {}
+    foreach pattern $eco_kept_register_outputs {
+        set pins [get_pins -quiet $pattern]
+        if {[llength $pins] == 0} {
+            error "eco: no pin $pattern"
+        }
+        foreach pin $pins {
+            lappend nets [[sta::sta_to_db_pin $pin] getNet]
+        }
+    }
+    return $nets
+}
+set_dont_touch [lmap net [eco_kept_output_nets] {get_nets [$net getName]}]
+
 proc eco_level_edits {} {
     global block eco_nets hold_delay_cells
+    # Hold cells in a chain behind the kept register outputs
+    set chain {}
+    set nets [eco_kept_output_nets]
+    while {[llength $nets] > 0} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [[$inst getMaster] getName] in $hold_delay_cells} {
+                    lappend chain [$inst getName]
+                    lappend next [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    if {[llength $chain] > 0} {
+        unset_dont_touch [lmap net [eco_kept_output_nets] {get_nets [$net getName]}]
+        remove_buffers {*}$chain
+        set_dont_touch [lmap net [eco_kept_output_nets] {get_nets [$net getName]}]
+    }
+    foreach net [eco_kept_output_nets] {
+        lappend eco_nets $net
+    }
+    puts "eco: [llength $chain] hold cells removed behind the kept register outputs ([join $chain {, }])"
     set removed 0
     for {set pass 0} {$pass < 8} {incr pass} {
         set names {}
