@@ -52,6 +52,7 @@ proc eco_input_port_bterms {{kind kept}} {
     return [expr {$kind eq "kept" ? $kept : $released}]
 }
 unset_dont_touch [lmap bterm [eco_input_port_bterms released] {get_nets [[$bterm getNet] getName]}]
+
 set_dont_touch [lmap bterm [eco_input_port_bterms] {get_nets [[$bterm getNet] getName]}]
 
 # The reset port register u_clocks/rst_q, on the port tap, drives the lane's whole reset tree
@@ -63,6 +64,17 @@ set_dont_touch [lmap bterm [eco_input_port_bterms] {get_nets [[$bterm getNet] ge
 set eco_kept_register_outputs {u_clocks/rst_q*/QN}
 set hold_tap_crossing_pins {u_clocks/stretch_q?0?*/D}
 set hold_tap_crossing_cell HB1xp67_ASAP7_75t_R
+
+# The released scan inputs' first flops take their hold delay on their own pins too, with 15 ps
+# over the stage's margin: sign-off times an input from the mean register arrival, and read
+# scan_in[1] into u_accumulator/g_held[2].held_q[0][55]/SI at -6.2 ps of hold at FF in func
+# (sign-off run S10 of the first L13), where the stage's own check had read +4.2 ps.
+foreach bterm [eco_input_port_bterms released] {
+    foreach pin [get_pins -of_objects [get_nets [[$bterm getNet] getName]] -filter "direction == input"] {
+        lappend hold_tap_crossing_pins [string map {[ \\[ ] \\]} [get_full_name $pin]]
+    }
+}
+set hold_tap_crossing_extra_ps 15
 proc eco_kept_output_nets {} {
     global eco_kept_register_outputs
     set nets {}

@@ -8,11 +8,15 @@
 # the pin shares with the tap's own registers: eleven HB4 cells there cost the phase registers
 # 224.2 ps of setup on the routed wires of run T11. The pin's own net is the only place where the
 # delay slows no tap-to-tap path.
+# A level may add hold_tap_crossing_extra_ps to the margin of these pins.
 set hold_tap_crossing_steps 24
 proc hold_tap_crossings {margin_ps} {
-    global hold_tap_crossing_pins hold_tap_crossing_cell hold_tap_crossing_steps
+    global hold_tap_crossing_pins hold_tap_crossing_cell hold_tap_crossing_steps hold_tap_crossing_extra_ps
     if {![info exists hold_tap_crossing_pins] || [llength $hold_tap_crossing_pins] == 0} {
         return
+    }
+    if {[info exists hold_tap_crossing_extra_ps]} {
+        set margin_ps [expr {$margin_ps + $hold_tap_crossing_extra_ps}]
     }
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]

@@ -1,0 +1,103 @@
+L13 and T13: hold cells off the lane's inputs, the period-start flag on the tree
+===============================================================================
+
+The third pass left three sign-off failures (S8, S9): clock slew at TT on one split leaf of the
+lane, the top's setup from ``u_clocks/div2_start_q`` (-6.5 ps), and the top's level check on the
+lane. Flat timing failed on hold cells that the lane's hold repair had put between its
+``cfg_wdata`` pins and their port buffers. This pass rebuilt both levels with make from the
+committed flow: the lane from synthesis (its stamps no longer matched the committed settings, so
+make rebuilt it whole), the top from synthesis on the new lane views.
+
+What changed in the flow
+------------------------
+
+- Placement (``place_keep_input_port_nets``, lane only) marks each input net whose one load is the
+  port buffer as untouchable, so that no later repair puts a cell between a pin and its buffer.
+  On L11's routed database a hold repair with the nets so marked met hold (+5.3 ps on placement
+  parasitics) with none of the 540 HB cells that L11 had on 147 input nets.
+- The lane's change stage keeps those nets, removes any hold cell found on them, and releases the
+  input nets whose one load is not a port buffer (``scan_in[0]`` and ``scan_in[1]`` feed their
+  chain's first flop directly and need their hold delay there in shift).
+- The lane's change stage judges clock pins at 55 ps at SS and splits slow leaves by side, as the
+  top's does; neither edit touches the port tap (``eco_clock_fixed_drivers``).
+- The top's period-start flag ``u_clocks/div2_start_q`` leaves the divider tap. Its data pin is
+  listed in ``hold_tap_crossing_pins``: before every hold repair, ``flow/scripts/tap_crossings.tcl``
+  puts delay cells on that pin's own net until its hold slack reaches the margin, so that the
+  generic repair does not delay the cone that the pin shares with the tap's registers (run T11).
+  The top's change stage gives the flag an SDFHx4 again.
+
+Trials that decided the changes
+-------------------------------
+
+Lane, change stage at the default 70 ps clock-pin limit (stopped in its first route)
+   Round 1 read -9.1 ps of setup and -36.6 ps of hold before repair; no leaf was split. Stopped to
+   judge the lane's clock pins at 55 ps, because L11 had left a pin under 70 ps at SS at 69.5 ps
+   at TT.
+
+Lane, change stage at 55 ps (stopped in round 2)
+   The shift session upsized the port tap (BUFx12 to BUFx16f); its registers came earlier, the
+   hold session put four HB4 cells on ``u_clocks/rst_q``'s one output net, and round 2 read
+   -248.3 ps of setup from it into ``u_pilot_strip/stage_frame_q`` (extracted wires of round 1).
+   Round 2 also read -106.1 ps of shift hold at SS from ``scan_in[0]`` into
+   ``u_lane_tx/in_progress_q[3]/SI``, which no session could mend: placement had kept that net,
+   whose one load is the flop. Both led to the last two changes above.
+
+Lane, change stage at 55 ps with the port tap left alone (stopped by an error in round 2)
+   Round 1 read -2.2 ps of setup, -19.0 ps of hold and, in shift, -105.9 ps (the scan input, now
+   released and mended: round 2 read +6.4 ps). The shift session split the leaf of
+   ``clock_leaf_split_43173`` by side into three groups, among them five registers at the west end.
+   Round 2 read -55.7 ps of setup from ``u_clocks/rst_q`` into ``u_pilot_strip/stage_frame_q``
+   through two HB4 cells on rst_q's output net (one from the tree stage, one from round 1's hold
+   session), and its setup repair stopped on RSZ-0074 (a rerouted net whose global route reached
+   one of its three pins). At FF the worst hold from rst_q was +53.2 ps by then. On the routed
+   wires before any change, only two clock pins of ``u_serializer`` read over 60 ps at TT (64.4
+   ps), both on that leaf, and every other pin under 57 ps. The lane's change stage therefore
+   upsizes slow leaves and splits none, and a setup repair that stops on RSZ-0074 runs again
+   without rebuffering.
+
+Top, trial on L11's views to global route (``/var/cache`` folder of its own, stages run by hand)
+   The tap crossing put five HB4 cells on the flag's data pin at the tree stage (hold at SS from
+   -379.0 to +12.8 ps, setup +371.1 ps) and three more at FF (-71.4 to +37.1 ps); at global route
+   the pin read +197.7 ps of hold and +14.6 ps of setup at SS, and no cell went into the shared
+   cone. The flag's paths into ``u_cfg/bus_wdata_q`` met setup by 1.2 ps: as an SDFHx1 the flag
+   took 144.9 ps to its output, which led to the SDFHx4 in the change stage. The worst top path,
+   ``u_cfg/bus_wdata_q[24]`` into ``u_lane7/cfg_wdata[24]`` (-11.5 ps on L11's views), ends at the
+   lane pin with 769.2 ps of slew: one BUFx24 drives that bus bit to all eight lanes.
+
+Top, trial with a 150 ps slew limit in both SDCs (rejected)
+   ``set_max_transition 150 [current_design]`` made placement's repair find 2,331 slew violations
+   and insert 6,354 buffers (411 and 1,383 without it), and detailed placement failed (DPL-0036):
+   the long nets run beside and across the lanes, where no row is free. The limit was taken out
+   again; the bus needs repeater rows along the lanes' west pins, which the floorplan does not
+   have.
+
+Run L13 (lane)
+--------------
+
+Built by ``make lane-views`` at six threads from commit 89585f1: synthesis to the views, the
+change stage from the routed database of the same run. Stage times: placement 147 s, tree 106 s
+and 36 s, global route 58, 47 and 40 s, detailed route 2,066 s, change stage 2,247 s, final 66 s,
+views 70 to 76 s a corner. Placement kept 147 input nets.
+
+.. list-table:: L13's change stage, on extracted wires
+   :header-rows: 1
+
+   * - Round
+     - Shift hold (both corners)
+     - Setup (SS)
+     - Hold (FF)
+     - Cells changed
+   * - 1
+     - -105.9 ps (``scan_in[0]``, released)
+     - -9.1 ps
+     - -19.0 ps
+     - 17 + 3 + 28 (one HB4 removed behind ``u_clocks/rst_q``, three HB1 on ``stretch_q[0]/D``,
+       two port registers moved to the tap, two leaves upsized)
+   * - 2
+     - +5.9 ps
+     - +9.7 ps, no slew or capacitance violation
+     - +4.2 ps
+     - 0
+
+The first round's detailed route left no violation; the second round changed nothing, so the
+stage handed off round 1's routed database.
