@@ -101,3 +101,16 @@ views 70 to 76 s a corner. Placement kept 147 input nets.
 
 The first round's detailed route left no violation; the second round changed nothing, so the
 stage handed off round 1's routed database.
+
+Run T13 (top, on the views of the first L13; stopped at detailed routing)
+------------------------------------------------------------------------
+
+``make top-final`` at eight threads from commit 89585f1 on the views of L13's first build (the one
+that sign-off run S10 judged); stopped when its detailed route had started, because the lane was
+changed again after S10. Utilization 50.2% after placement, 51.2% at global route. At global route
+``clk_fast`` met setup by 1.6 ps at SS (``u_clocks/reset_in_q`` into ``reset_chain[1]``, then the
+cfg bus into ``u_lane7/cfg_wdata``) and hold by 41.4 ps at SS and 13.6 ps at FF; the period-start
+flag's paths were no longer among the worst. Its data pin took five HB4 cells at the tree stage's
+slow session (hold -380.7 to +11.1 ps) and three at its fast session (-73.2 to +35.2 ps), and read
++195.3 ps of hold and +17.8 ps of setup at SS at global route: the cells that the fast corner needs
+leave the slow corner only 17.8 ps. The top is not rebuilt on the final lane in this pass.
