@@ -12,11 +12,6 @@ source [file join [file dirname [info script]] clock_edits.tcl]
 # The lane judges its clock pins at 55 ps at SS, as the top does: a pin under the default 70 ps at SS
 # read 69.5 ps at TT against the 60 ps limit in L11 (sign-off run S8).
 set eco_clock_slew_ps 55
-# The lane's port tap is upsized as well: left as the tree stage built it, with the two phase
-# registers moved onto it, its eastern registers read up to 68.1 ps at TT (u_clocks/frame_sync_q,
-# 9 pins over 60 ps, sign-off run S10 of the first L13). Its upsizing had made hold repair delay
-# u_clocks/rst_q's output net (second trial of L13), which the stage now keeps (below).
-set eco_clock_fixed_drivers {}
 
 # The lane's clock leaves are upsized, never split. On the routed wires of run L13 before the
 # change stage, two pins of u_serializer read 64.4 ps at TT, on a leaf that the tree stage had
