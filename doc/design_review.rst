@@ -256,7 +256,7 @@ cause found, the change, and the run or test that shows the result.
        port's case analysis sets it in the RTL. The flow's own sessions are unchanged.
      - The lane's shift session of the own clock check on run L9 with S4's parasitics: every
        one of 11,809 registers clocked, 558 crossing pairs (77.8 ps) and a skew of 100.1 ps,
-       which fails the 100 ps target. The helper refuses a count of muxes that does not match.
+       which fails the 100 ps target. The script refuses a count of muxes that does not match.
    * - The SRAM clock pins hung on the nearest register's leaf, which for bank 1 was gated.
      - Each SRAM clock pin gets a BUFx8 of its own on the nearest leaf that buffers alone lead
        to; the trunk's non-default rule doubles the width on M6 and M7 only.
@@ -268,3 +268,30 @@ cause found, the change, and the run or test that shows the result.
      - The change stage hands off its last routed database.
      - Sign-off run S8 of run L11: DRC, LVS and routing pass.
 
+   * - The lane's hold repair put 540 HB cells on 147 input nets between the pin and its port
+       buffer (run L11); behind the top's one BUFx24 for a cfg bus bit, such a cell takes
+       604.4 ps at SS in flat timing.
+     - Placement marks every input net whose one load is the port buffer as untouchable; the
+       change stage keeps them, removes any hold cell there and releases the scan inputs that
+       feed their first flop directly.
+     - Run L13: no hold cell on a kept input net; its change stage met hold (+4.2 ps at FF) and
+       setup (+9.7 ps at SS). Flat timing was not run on L13, because the top was not rebuilt on
+       it.
+   * - Hold repair delayed ``u_clocks/rst_q``'s one output net, which drives the lane's whole reset
+       tree, for a register on the inverter's own net, and setup from rst_q fell to -173.3 ps
+       (run L12), -248.3 and -55.7 ps (trials of L13).
+     - The change stage removes the hold cells behind rst_q, keeps its output net, and gives
+       ``u_clocks/stretch_q[0]`` its delay on its own data pin (``tap_crossings.tcl``).
+     - Run L13's change stage: setup +9.7 ps at SS with no cell behind rst_q.
+   * - The top's period-start flag on the divider tap cost the cfg bus its setup (-6.5 ps, S9);
+       off the tap, the generic hold repair delayed the cone it shares with the phase registers
+       (run T11).
+     - The flag stands on the tree and its data pin takes the tap-to-tree delay on its own net
+       before every hold repair; the change stage gives it an SDFHx4.
+     - Run T13 to global route: the flag's paths are no longer among the worst (clk_fast +1.6 ps
+       at SS); not built to GDS in this pass.
+   * - In shift, the own flat check counted the 194 clock-gate test enables, which the shift
+       script leaves free, as unconstrained endpoints.
+     - The check names them apart and fails on every other unconstrained endpoint.
+     - Flat shift SS on S8 and S9: passes with 194 enables named; a copy of the shift constraints
+       without the fast output delays fails it (178 endpoints).

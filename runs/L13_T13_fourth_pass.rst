@@ -74,12 +74,28 @@ Top, trial with a 150 ps slew limit in both SDCs (rejected)
 Run L13 (lane)
 --------------
 
-Built by ``make lane-views`` at six threads from commit 89585f1: synthesis to the views, the
-change stage from the routed database of the same run. Stage times: placement 147 s, tree 106 s
-and 36 s, global route 58, 47 and 40 s, detailed route 2,066 s, change stage 2,247 s, final 66 s,
-views 70 to 76 s a corner. Placement kept 147 input nets.
+The first build (commit 89585f1, sign-off run S10) came from ``make lane-views`` at six threads:
+synthesis to the views, stage times placement 147 s, tree 106 s and 36 s, global route 58, 47 and
+40 s, detailed route 2,066 s, change stage 2,247 s, final 66 s, views 70 to 76 s a corner.
+Placement kept 147 input nets. Its change stage met setup (+9.7 ps) and hold (+4.2 ps at FF) in
+its second round; S10 failed hold at every corner on one endpoint (``scan_in[1]`` into
+``u_accumulator/g_held[2].held_q[0][55]/SI``, -3.9 to -6.2 ps: sign-off times an input from the
+mean register arrival) and clock slew at TT (68.1 ps on ``u_clocks/frame_sync_q``, 9 pins over 60
+ps, all on the port tap's eastern registers after the change stage moved the two phase registers
+onto it; the same pins read 50.4 ps and under before the change stage). Every other check passed,
+DRC, LVS and routing among them.
 
-.. list-table:: L13's change stage, on extracted wires
+A trial that upsized the port tap was stopped in its first route: the first round's sessions
+timed the port registers on the tap's unrouted net (13.2 fF in place of 41.1 fF), read -93.5 ps of
+setup and -82.6 ps of hold from it and added 115 hold cells. The port tap stays as the tree stage
+built it.
+
+The final build (commit 0b2edb3) reran the change stage from the same route, with the scan
+inputs' first flops taking their hold delay on their own pins at 15 ps over the margin (make had
+also rerun the tree and global-route stages, whose inputs had changed by the hold-delay script; the
+routed database's stamp came out the same, so detailed routing was not repeated).
+
+.. list-table:: L13's change stage (final build), on extracted wires
    :header-rows: 1
 
    * - Round
@@ -91,16 +107,19 @@ views 70 to 76 s a corner. Placement kept 147 input nets.
      - -105.9 ps (``scan_in[0]``, released)
      - -9.1 ps
      - -19.0 ps
-     - 17 + 3 + 28 (one HB4 removed behind ``u_clocks/rst_q``, three HB1 on ``stretch_q[0]/D``,
-       two port registers moved to the tap, two leaves upsized)
+     - 25 + 3 + 31 (one HB4 removed behind ``u_clocks/rst_q``; 13 and 6 delay cells on the own
+       pins of ``stretch_q[0]`` and the two first scan flops; two port registers moved to the
+       tap; two leaves upsized)
    * - 2
-     - +5.9 ps
-     - +9.7 ps, no slew or capacitance violation
-     - +4.2 ps
+     - +3.6 ps
+     - +7.7 ps, no slew or capacitance violation
+     - +5.7 ps
      - 0
 
 The first round's detailed route left no violation; the second round changed nothing, so the
-stage handed off round 1's routed database.
+stage handed off round 1's routed database (2,352 s). Final utilization 57.6% (own floorplan
+check: 7,899.3 um2 of cells over 13,720.2 um2 of core; every floorplan, pin and chain item
+passes).
 
 Run T13 (top, on the views of the first L13; stopped at detailed routing)
 ------------------------------------------------------------------------
@@ -114,3 +133,42 @@ flag's paths were no longer among the worst. Its data pin took five HB4 cells at
 slow session (hold -380.7 to +11.1 ps) and three at its fast session (-73.2 to +35.2 ps), and read
 +195.3 ps of hold and +17.8 ps of setup at SS at global route: the cells that the fast corner needs
 leave the slow corner only 17.8 ps. The top is not rebuilt on the final lane in this pass.
+
+Sign-off runs S10 and S11 (lane)
+--------------------------------
+
+``signoff run signoff/cpd_lane.toml --record``, whole, at six (S10) and ten (S11) cores, on the
+first and the final build of L13.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - S10 (first L13)
+     - S11 (final L13)
+   * - Setup, every mode and corner
+     - +9.7 ps
+     - +7.7 ps
+   * - Hold
+     - -6.2 ps at FF in func (-3.9 SS, -4.5 TT), one endpoint: ``scan_in[1]`` into
+       ``u_accumulator/g_held[2].held_q[0][55]/SI``
+     - -18.5 ps at SS in func (-12.9 TT, -12.3 FF; -0.1 ps at FF in shift), the same endpoint
+   * - Clock-pin slew at TT
+     - 68.1 ps on ``u_clocks/frame_sync_q``, 9 pins over 60 ps (the port tap's eastern registers)
+     - 67.95 ps, the same 9 pins
+   * - Power
+     - 24.06 mW
+     - 24.06 mW
+   * - Every other check
+     - passes (DRC, LVS, routing, equivalence, the RTL comparison, gate-level runs, electrical,
+       crossings, bench, mutants, IR)
+     - pass, the same as S10 (25 checks in all)
+
+S11's hold path: the input is timed from 200.7 ps, the clock arrival of a ``clk_fast`` register
+at FF, and reaches the first flop's SI at 257.6 ps through the four HB1 cells that the change
+stage put on that pin; the ``clk_div2`` flop captures at 254.1 ps, and with 8 ps of uncertainty
+and 7.8 ps of hold time the path misses by 12.3 ps. The change stage read +24.8 ps on the same
+pin after those cells, 37 ps more than sign-off: its own timing does not start the input from the
+mean register arrival. In S10 one HB4 from the generic repair stood there instead (53.4 ps),
+and the capture clock was 6 ps earlier. Not repaired in this pass: the next change to the lane
+should time its ports as sign-off does.

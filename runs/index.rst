@@ -378,3 +378,53 @@ figure. Records of the runs that decided something are beside this table.
      - drc, lvs and routing pass
      - 3,498.8 (top's own cells)
      - T10_L11_T12_third_pass
+   * - L13 (first)
+     - cpd_lane
+     - GDS, synthesis to views by make (input port nets kept, leaves upsized, never split)
+     - +9.7 (change stage's round 2)
+     - -
+     - +4.2 (FF, change stage's round 2)
+     - 0
+     - 0 router violations
+     - 7,861.0 (sign-off)
+     - L13_T13_fourth_pass
+   * - S10
+     - cpd_lane
+     - sign-off of L13's first build, whole, recorded
+     - +9.7 (setup/func/SS)
+     - -
+     - -6.2 (hold/func/FF, scan_in[1] into a first scan flop's SI)
+     - -
+     - drc, lvs and routing pass; clock slew 68.1 ps at TT on the port tap
+     - 7,861.0
+     - L13_T13_fourth_pass
+   * - T13
+     - mccall_cpd
+     - global route on the first L13's views (flag off the tap); stopped in detailed route
+     - +1.6 (clk_fast, global route)
+     - 0.0
+     - +13.6 (FF, global route)
+     - -
+     - -
+     - -
+     - L13_T13_fourth_pass
+   * - L13
+     - cpd_lane
+     - GDS (final build: change stage rerun with the scan inputs' first flops delayed on their pins)
+     - +7.7 (change stage's round 2)
+     - -
+     - +5.7 (FF, change stage's round 2)
+     - 0
+     - 0 router violations
+     - 7,861.5 (sign-off)
+     - L13_T13_fourth_pass
+   * - S11
+     - cpd_lane
+     - sign-off of L13, whole, recorded
+     - +7.7 (setup/func/SS)
+     - -
+     - -18.5 (hold/func/SS, scan_in[1] into a first scan flop's SI)
+     - -
+     - drc, lvs and routing pass; clock slew 67.95 ps at TT on the port tap
+     - 7,861.5
+     - L13_T13_fourth_pass

@@ -10,38 +10,40 @@ the project's own Yosys and OpenROAD Tcl flow, driven by make.
 
 The picture is the routed top of run T12 from its GDS: the eight lanes stacked in the west
 column behind the port-buffer strip, the SRAM pairs and their channels east of them, under the
-M7 grid. Below it is the routed lane of run L11 (M4 to M6). Both are drawn by
+M7 grid. Below it is the routed lane of run L13 (M4 to M6). Both are drawn by
 `scripts/layout_picture.py`.
 
-![Routed lane, run L11](doc/images/cpd_lane.png)
+![Routed lane, run L13](doc/images/cpd_lane.png)
 
-**Status: not signed off.** Both levels have GDS and a whole sign-off run of this pass (lane run
-S8 of run L11: 26 checks pass, 1 fails; top run S9 of run T12: 28 pass, 2 fail); neither says
-SIGNOFF PASS. The lane fails clock slew at TT on 12 pins; the top fails setup by 6.5 ps on 3
-endpoints, and its level check because the lane fails. Every miss stands in `signoff/pending` with its figure and cause.
+**Status: not signed off.** The lane was rebuilt in this pass (run L13, sign-off run S11:
+25 checks pass; hold fails by 18.5 ps on one scan-input endpoint and clock slew at TT reads 67.95 ps on 9 pins of the port tap). The top was not rebuilt on it: its last GDS and sign-off are run T12 on the lane
+views of run L11 (sign-off run S9: 28 pass, 2 fail; setup -6.5 ps on 3 endpoints, and its level
+check because the lane failed). Neither level says SIGNOFF PASS. Every miss stands in
+`signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 Figures name the run that made them (`runs/index.rst`). Sign-off figures come from the sign-off
 command on the final GDS and its own extraction; "own check" figures from the project's scripts
-on the final databases with sign-off's parasitics (runs S8 and S9).
+on the final databases with sign-off's parasitics (runs S8 and S9 unless named). Lane figures
+from S8 and the own checks on L11 describe the lane that the top T12 was built on, not L13.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, lane, every mode and corner | 0 ps | +14.3 ps | S8 |
-| Hold, lane | 0 ps | +2.7 ps | S8 |
+| Setup, lane, every mode and corner | 0 ps | +7.7 ps | S11 |
+| Hold, lane | 0 ps | -18.5 ps at SS in func on one endpoint, `scan_in[1]` into a first scan flop's SI (miss); every other endpoint meets hold | S11 |
 | Setup, top | 0 ps | -6.5 ps func SS, 3 endpoints from `u_clocks/div2_start_q` into `u_cfg/bus_wdata_q` (miss) | S9 |
 | Hold, top | 0 ps | +4.2 ps | S9 |
-| Port registers against the mean arrival | 40.7 ps | lane and top pass at every corner | S8, S9 |
-| Clock-pin slew at TT | 60 ps | lane 69.5 ps on 12 pins of one gated leaf (miss); top passes | S8, S9 |
-| Symbol time (bench) | 24,576 `clk_fast` cycles | 24,576 | S8, S9 bench |
+| Port registers against the mean arrival | 40.7 ps | lane and top pass at every corner | S11, S9 |
+| Clock-pin slew at TT | 60 ps | lane 67.95 ps on 9 pins of the port tap (miss); top passes | S11, S9 |
+| Symbol time (bench) | 24,576 `clk_fast` cycles | 24,576 | S11, S9 bench |
 | Latency, last pilot in to first east beat | 120 cycles, the same every symbol | 101 on every checked symbol (19 symbols over 7 traffic runs) | top bench |
-| Power, static IR drop | 1.5% per level | lane 24.07 mW and top 274.47 mW; IR passes at both levels | S8, S9 |
-| Equivalence, RTL comparison, gate-level runs | pass | pass at both levels, final netlists included | S8, S9 |
-| DRC, LVS, routing | clean | pass at both levels | S8, S9 |
-| Electrical | clean | pass at both levels (every port buffered) | S8, S9 |
+| Power, static IR drop | 1.5% per level | lane 24.06 mW and top 274.47 mW; IR passes at both levels | S11, S9 |
+| Equivalence, RTL comparison, gate-level runs | pass | pass at both levels, final netlists included | S11, S9 |
+| DRC, LVS, routing | clean | pass at both levels | S11, S9 |
+| Electrical | clean | pass at both levels (every port buffered) | S11, S9 |
 | SLVT share | 28% | lane and top 0.0% | own check |
-| Lane utilization | 58% | 57.5% final | own check, L11 |
+| Lane utilization | 58% | 57.6% final | own check, L13 |
 | Top utilization | 52% +- 2% | 51.3% final | own check, T12 |
 | `clk_fast` insertion | 600 ps from the top's pin | lane 460.5 ps from its own pin; top 661.5 ps at SS (miss), 436.5 ps at FF | own check |
 | Divided clock insertion | 715 ps | at SS from the top's pin: top's `clk_div2` 699.1 ps; lanes' `clk_div2` 703.8 to 707.1 ps, `clk_div4` 660.0 to 660.8 ps | own check |
@@ -49,13 +51,13 @@ on the final databases with sign-off's parasitics (runs S8 and S9).
 | Crossing arrival difference in a lane | 80 ps | flat over all eight lanes: `clk_fast` to `clk_div2` 85.1 ps func SS and 83.3 ps shift SS (miss, 441 pairs a lane); FF passes (40.2 ps); every other pair passes | own check |
 | Crossing arrival difference lane to top | 100 ps | pass: lane to top -84.0 ps shift SS, top to lane -50.9 ps SS and +55.2 ps FF (table in `doc/integration.rst`) | own check |
 | Scan shift, final databases | every chain | lane 4 chains pass; top 36 chains pass (with the lanes) | own check |
-| Flat timing | 0 ps | func SS `clk_fast` setup -207.2 ps (131 endpoints, miss); func FF passes; shift: timing passes, 194 clock-gate test-enable pins unconstrained (miss) | own check |
-| Cells at synthesis | 52,000 lane, 24,000 top (planned) | 41,866 lane, 17,857 top | S8, S9 |
-| Coverage, lines / branches | 90% / 90% | pass at both levels | S8, S9 |
-| Mutants caught | 26 of 30, 14 of 20 in control | pass at both levels | S8, S9 |
+| Flat timing | 0 ps | on L11 and T12: func SS `clk_fast` setup -207.2 ps (131 endpoints, miss); func FF passes; shift SS passes, the 194 clock-gate test enables named apart (run again on S8 and S9 in this pass); not run on L13 | own check |
+| Cells at synthesis | 52,000 lane, 24,000 top (planned) | 41,866 lane, 17,857 top | S11, S9 |
+| Coverage, lines / branches | 90% / 90% | pass at both levels | S11, S9 |
+| Mutants caught | 26 of 30, 14 of 20 in control | pass at both levels | S11, S9 |
 
-Measured outlines (runs L11 and T12): lane die 337.608 x 42.000 um (14,180 um2, goal 14,200), core
-336.528 x 40.770 um, 7,856.5 um2 of cells at sign-off; top die 470.016 x 358.560 um (168,529 um2,
+Measured outlines (runs L13 and T12): lane die 337.608 x 42.000 um (14,180 um2, goal 14,200), core
+336.528 x 40.770 um, 7,861.5 um2 of cells at sign-off (S11); top die 470.016 x 358.560 um (168,529 um2,
 goal 169,500), core 465.696 x 354.240 um.
 
 ## RTL freeze
@@ -74,47 +76,56 @@ tap, the port-buffer strip, the SRAM gap and the M7 grid, repairs of both modes 
 routing, the gate-level fault of the synthesized top, the latency check on every symbol, the flat
 timing and crossing checks, `make handoff`.
 
-Closed in this pass (record `runs/T10_L11_T12_third_pass.rst`):
+Closed in the third pass (record `runs/T10_L11_T12_third_pass.rst`): the change stage's checks
+in ps, the SRAM clock buffers and trunk rule, the lane's port tap, hand-off of the last routed
+database, leaf splits at the top, chain-end port buffers, the top's utilization and the own
+shift-mode checks.
 
-- The change stage's checks compared OpenSTA's seconds with a tolerance in ps, so they read
-  -0.0 ps and no round had repaired hold. They now work in ps: the top's hold misses (-36.3 ps
-  in S5) and the lane's input hold misses (-22.3 ps in S4) are gone.
-- The top's SRAM clock pins each have a buffer on an ungated leaf: equivalence, the RTL
-  comparison, the final netlist's gate-level runs, power and IR pass at the top. The trunk's
-  rule widens M6 and M7 only: no M4.W.3 marker.
-- The lane's port registers have a tap of their own, the registers behind outputs included:
-  port skew passes at both levels.
-- The change stage hands off its last routed database, never a timing session's copy, whose
-  extraction had dropped the router's patches (run L10's DRC, LVS and routing misses).
-- Clock leaves whose far registers stand over 40 um from their buffer are split (by side at the
-  top): the top's clock slew passes (145.6 ps in S5).
-- Every scan chain that ends on a flop with other loads reaches its port through a buffer.
-- The top's utilization is 51.3% (floorplan growth taken from T9's measured growth).
-- The own shift-mode checks clock every gated register (test_mode held at the bypass muxes).
+This pass (record `runs/L13_T13_fourth_pass.rst`):
+
+- The lane was rebuilt by make from synthesis (run L13): its stamps no longer matched the
+  committed settings. Placement keeps every input net whose one load is the port buffer out of
+  repair, so no hold cell stands between a lane pin and its port buffer (L11 had 540 on 147
+  nets); the change stage keeps them, releases the two scan inputs that feed their first flop
+  directly, keeps `u_clocks/rst_q`'s output net (the lane's reset tree) free of hold cells, and
+  gives the first flops and `u_clocks/stretch_q[0]` their hold delay on their own pins.
+- `flow/scripts/tap_crossings.tcl` puts the hold delay of a listed data pin on that pin's own net
+  before every hold repair. The top's period-start flag stands on the tree with its delay so
+  placed (run T13 to global route: its paths are no longer among the worst); the top's change
+  stage gives it an SDFHx4. The top has not been built to GDS with it.
+- A change-stage repair that stops on RSZ-0074 routes every net globally again and repeats once.
+- The own flat check names the clock gates' test enables apart in shift and fails on every other
+  unconstrained endpoint.
+- The cause of the view check's output-arc differences is found (`doc/integration.rst`).
 
 Open, each with its figure in `signoff/pending`:
 
-- Top setup, -6.5 ps on 3 endpoints: `u_clocks/div2_start_q` sits on the divider tap and the
-  hold delay on its one output net costs the `u_cfg/bus_wdata_q` paths their setup. Off the tap
-  (run T11) its input cone took the hold delay and read -224.2 ps.
-- Lane clock slew, 69.5 ps at TT on 12 registers of `u_serializer`'s gated leaf: the lane's
-  split puts one buffer between far registers on both sides of the leaf buffer; the grouped
-  split that closed the top is not yet run on the lane alone.
-- Clock targets of the own check: lane `clk_fast` skew 121.7 ps at SS (the port tap's registers
-  come out 35 ps before the mean on the routed wires) and the lane's `clk_fast` to `clk_div2`
-  crossing 85.0 ps; the top's `clk_fast` insertion 661.5 ps against 600 and its skew, which
-  counts the divider tap's registers.
-- Flat timing: `clk_fast` setup -207.2 ps at SS on 131 endpoints, from the top's cfg bus into
-  the lanes' cfg port registers. The lane's hold repair put HB4 cells on the nets between its
-  `cfg_wdata` pins and their port buffers; driven from the lane pin behind the top's one BUFx24
-  for all eight lanes, such a cell takes 604.4 ps flat, far more than the lane's view gives it.
-  The lane's next build keeps hold repair off its port nets.
-- The top levels check fails while the lane's own run fails.
-- `make handoff` writes every view from the final databases of L11 and T12, and its view check
-  fails on the lane's clock-to-output arcs only: the model differs from the lane's own timing by
-  -27.0 to +56.0 ps at SS, -17.0 to +35.3 at TT and -11.6 to +24.2 at FF (largest `scan_out[0]`);
-  pins, size and every setup and hold arc agree. The cause is not found.
-- Not run: `make signoff` end to end from a clean checkout, and the release run.
+- Lane hold, -18.5 ps at SS (S11) on one endpoint, `scan_in[1]` into
+  `u_accumulator/g_held[2].held_q[0][55]/SI`: sign-off times the input from the mean register
+  arrival and reads the path 37 ps worse than the change stage, whose own pin delay (four HB1
+  cells) read +24.8 ps at FF. S10, on the lane's first build, read -6.2 ps there.
+- Lane clock slew at TT, 67.95 ps on 9 pins of the port tap (S11): the change stage moves the two
+  phase registers onto the tap; upsizing the tap made the stage's first round time the port
+  registers on an unrouted tap net, so it is left as the tree stage built it.
+- Top: not rebuilt on L13. Its last sign-off (S9, T12 on L11's views) misses setup by 6.5 ps on
+  3 endpoints from `u_clocks/div2_start_q` and fails its level check. The flow's fix (flag on
+  the tree, delay on its own data pin, SDFHx4) was judged only at global route (T13).
+- A slew limit on the top's nets (150 ps in both SDCs) made placement insert 6,354 buffers and
+  detailed placement fail (DPL-0036): the cfg bus bits, one BUFx24 each for all eight lanes,
+  reach the farthest lane pin with 769.2 ps of slew at SS, which the lanes' budgets do not
+  assume. The floorplan has no repeater rows along the lanes' west pins.
+- Clock targets of the own check (on L11 and T12): lane `clk_fast` skew 121.7 ps at SS and the
+  lane's `clk_fast` to `clk_div2` crossing 85.0 ps; the top's `clk_fast` insertion 661.5 ps
+  against 600 and its skew, which counts the divider tap's registers. Not run on L13.
+- Flat timing (L11 and T12): `clk_fast` setup -207.2 ps at SS on 131 endpoints, from the top's
+  cfg bus into the lanes' cfg port registers through the hold cells that L13 no longer has.
+- `make handoff`'s view check fails on the lane's clock-to-output arcs (L11's views: -27.0 to
+  +56.0 ps at SS): OpenSTA's model writer times outputs with no external load and adds the
+  driver's delay from no load to the table's load, which over-counts a weak last driver
+  (`scan_out[0]`'s HB4: +53.1 ps at its own load) and leaves out how a long output wire slows
+  under the top's load (-27.0 ps behind 25.7 fF of wire).
+- Not run: `make signoff` end to end from a clean checkout, `make handoff` on L13, and the
+  release run.
 
 ## Documents
 
@@ -174,7 +185,7 @@ input.
 | `scripts/check_slvt.tcl` | SLVT share of the cells |
 | `scripts/check_clocks.sh` | insertion delay, skew and crossing arrival differences on a built tree, per mode and corner |
 | `scripts/shift_clock_gates.tcl` | (used by the clock, flat and crossing checks in shift) holds `test_mode` at the bypass muxes and leaves the clock gates' test enables free, so that OpenSTA passes the clock through the kit's gate; refuses a count of muxes that does not match |
-| `scripts/check_flat_timing.sh` | flat timing of the whole hierarchy with all 17 generated clocks, every driver with a load annotated |
+| `scripts/check_flat_timing.sh` | flat timing of the whole hierarchy with all 17 generated clocks, every driver with a load annotated; in shift, the clock gates' test enables that `scripts/shift_clock_gates.tcl` leaves free are named apart and every other unconstrained endpoint fails |
 | `scripts/check_crossing_arrivals.sh` | every `clk_fast`/divided crossing pair within each lane (80 ps) and between each lane and the top (100 ps), flat, per mode and corner |
 | `scripts/check_views.tcl` | the lane's LEF and Liberty against its own layout and timing at each corner |
 | `scripts/check_scan.py` | a scan shift simulation through every chain |
