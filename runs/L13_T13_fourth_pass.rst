@@ -172,3 +172,18 @@ pin after those cells, 37 ps more than sign-off: its own timing does not start t
 mean register arrival. In S10 one HB4 from the generic repair stood there instead (53.4 ps),
 and the capture clock was 6 ps earlier. Not repaired in this pass: the next change to the lane
 should time its ports as sign-off does.
+
+Own checks on L13
+-----------------
+
+- Floorplan (``scripts/check_floorplan.tcl`` on the final database): utilization 57.6%, every
+  pin, chain and layer item passes.
+- Clocks (``scripts/check_clocks.sh`` with S11's parasitics, both modes and corners):
+  ``clk_fast`` insertion 459.7 ps at SS; ``clk_fast`` skew 125.3 ps in func and 164.1 ps in shift
+  at SS (limit 100 ps, miss), 73.2 and 77.9 ps at FF; the ``clk_fast`` to ``clk_div2`` crossing
+  86.6 ps in func and 84.5 ps in shift at SS (limit 80 ps, miss; from
+  ``u_cancel_buffer/estimate_q[8]`` to ``u_canceller/in_q_q[8]``), 40.9 and 39.8 ps at FF; every
+  divided insertion and skew passes. The port tap's 45 registers stand 204.8 to 219.2 ps from
+  the lane pin at FF.
+- Not run on L13: scan shift, SLVT, flat timing and the crossing arrival table (the last two need
+  a top built on it), and ``make handoff``.

@@ -45,9 +45,9 @@ from S8 and the own checks on L11 describe the lane that the top T12 was built o
 | SLVT share | 28% | lane and top 0.0% | own check |
 | Lane utilization | 58% | 57.6% final | own check, L13 |
 | Top utilization | 52% +- 2% | 51.3% final | own check, T12 |
-| `clk_fast` insertion | 600 ps from the top's pin | lane 460.5 ps from its own pin; top 661.5 ps at SS (miss), 436.5 ps at FF | own check |
+| `clk_fast` insertion | 600 ps from the top's pin | lane 459.7 ps from its own pin (L13); top 661.5 ps at SS (miss), 436.5 ps at FF | own check |
 | Divided clock insertion | 715 ps | at SS from the top's pin: top's `clk_div2` 699.1 ps; lanes' `clk_div2` 703.8 to 707.1 ps, `clk_div4` 660.0 to 660.8 ps | own check |
-| Skew per domain | 100 ps | lane `clk_fast` 121.7 ps func SS and 161.1 ps shift SS (miss), FF passes; top `clk_fast` 462.4 ps over every sink with the divider tap's registers, `clk_div2` 184.2 ps (miss) | own check |
+| Skew per domain | 100 ps | lane (L13, S11's parasitics) `clk_fast` 125.3 ps func SS and 164.1 ps shift SS (miss), FF passes; top `clk_fast` 462.4 ps over every sink with the divider tap's registers, `clk_div2` 184.2 ps (miss) | own check |
 | Crossing arrival difference in a lane | 80 ps | flat over all eight lanes: `clk_fast` to `clk_div2` 85.1 ps func SS and 83.3 ps shift SS (miss, 441 pairs a lane); FF passes (40.2 ps); every other pair passes | own check |
 | Crossing arrival difference lane to top | 100 ps | pass: lane to top -84.0 ps shift SS, top to lane -50.9 ps SS and +55.2 ps FF (table in `doc/integration.rst`) | own check |
 | Scan shift, final databases | every chain | lane 4 chains pass; top 36 chains pass (with the lanes) | own check |
@@ -114,9 +114,9 @@ Open, each with its figure in `signoff/pending`:
   detailed placement fail (DPL-0036): the cfg bus bits, one BUFx24 each for all eight lanes,
   reach the farthest lane pin with 769.2 ps of slew at SS, which the lanes' budgets do not
   assume. The floorplan has no repeater rows along the lanes' west pins.
-- Clock targets of the own check (on L11 and T12): lane `clk_fast` skew 121.7 ps at SS and the
-  lane's `clk_fast` to `clk_div2` crossing 85.0 ps; the top's `clk_fast` insertion 661.5 ps
-  against 600 and its skew, which counts the divider tap's registers. Not run on L13.
+- Clock targets of the own check: lane (L13) `clk_fast` skew 125.3 ps at SS and the lane's
+  `clk_fast` to `clk_div2` crossing 86.6 ps (L11: 121.7 and 85.0 ps); on T12, the top's `clk_fast` insertion 661.5 ps
+  against 600 and its skew, which counts the divider tap's registers.
 - Flat timing (L11 and T12): `clk_fast` setup -207.2 ps at SS on 131 endpoints, from the top's
   cfg bus into the lanes' cfg port registers through the hold cells that L13 no longer has.
 - `make handoff`'s view check fails on the lane's clock-to-output arcs (L11's views: -27.0 to
