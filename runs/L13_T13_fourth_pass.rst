@@ -185,5 +185,7 @@ Own checks on L13
   ``u_cancel_buffer/estimate_q[8]`` to ``u_canceller/in_q_q[8]``), 40.9 and 39.8 ps at FF; every
   divided insertion and skew passes. The port tap's 45 registers stand 204.8 to 219.2 ps from
   the lane pin at FF.
-- Not run on L13: scan shift, SLVT, flat timing and the crossing arrival table (the last two need
-  a top built on it), and ``make handoff``.
+- SLVT (``scripts/check_slvt.tcl``): 0 of 45,054 cells.
+- Scan shift (``scripts/check_scan.py``): all 4 chains shift 3,131 bits with 0 wrong.
+- Not run on L13: flat timing and the crossing arrival table (both need a top built on it), and
+  ``make handoff``.

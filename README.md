@@ -42,7 +42,7 @@ from S8 and the own checks on L11 describe the lane that the top T12 was built o
 | Equivalence, RTL comparison, gate-level runs | pass | pass at both levels, final netlists included | S11, S9 |
 | DRC, LVS, routing | clean | pass at both levels | S11, S9 |
 | Electrical | clean | pass at both levels (every port buffered) | S11, S9 |
-| SLVT share | 28% | lane and top 0.0% | own check |
+| SLVT share | 28% | lane (L13) and top 0.0% | own check |
 | Lane utilization | 58% | 57.6% final | own check, L13 |
 | Top utilization | 52% +- 2% | 51.3% final | own check, T12 |
 | `clk_fast` insertion | 600 ps from the top's pin | lane 459.7 ps from its own pin (L13); top 661.5 ps at SS (miss), 436.5 ps at FF | own check |
@@ -50,7 +50,7 @@ from S8 and the own checks on L11 describe the lane that the top T12 was built o
 | Skew per domain | 100 ps | lane (L13, S11's parasitics) `clk_fast` 125.3 ps func SS and 164.1 ps shift SS (miss), FF passes; top `clk_fast` 462.4 ps over every sink with the divider tap's registers, `clk_div2` 184.2 ps (miss) | own check |
 | Crossing arrival difference in a lane | 80 ps | flat over all eight lanes: `clk_fast` to `clk_div2` 85.1 ps func SS and 83.3 ps shift SS (miss, 441 pairs a lane); FF passes (40.2 ps); every other pair passes | own check |
 | Crossing arrival difference lane to top | 100 ps | pass: lane to top -84.0 ps shift SS, top to lane -50.9 ps SS and +55.2 ps FF (table in `doc/integration.rst`) | own check |
-| Scan shift, final databases | every chain | lane 4 chains pass; top 36 chains pass (with the lanes) | own check |
+| Scan shift, final databases | every chain | lane 4 chains pass (L13); top 36 chains pass (T12 with L11's lanes) | own check |
 | Flat timing | 0 ps | on L11 and T12: func SS `clk_fast` setup -207.2 ps (131 endpoints, miss); func FF passes; shift SS passes, the 194 clock-gate test enables named apart (run again on S8 and S9 in this pass); not run on L13 | own check |
 | Cells at synthesis | 52,000 lane, 24,000 top (planned) | 41,866 lane, 17,857 top | S11, S9 |
 | Coverage, lines / branches | 90% / 90% | pass at both levels | S11, S9 |
