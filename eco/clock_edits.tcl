@@ -9,7 +9,16 @@ set eco_clock_upsize {BUFx4 BUFx8 BUFx8 BUFx12 BUFx12 BUFx16f BUFx16f BUFx24}
 # The port tap is balanced by the tree stage against the mean register: the first trial of run L13
 # upsized it at a 55 ps limit, its registers then came earlier, hold repair put four HB4 cells on
 # u_clocks/rst_q's one output net and setup from it fell to -248.3 ps. Neither edit touches it.
-set eco_clock_fixed_drivers {port_tap}
+# The tap's leaf buffers (port_tap_leaf_N) are balanced with it.
+set eco_clock_fixed_drivers {port_tap port_tap_leaf_*}
+proc eco_fixed_clock_driver {name} {
+    foreach pattern $::eco_clock_fixed_drivers {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
 proc eco_upsize_clock_leaves {} {
     global phase block eco_nets eco_clock_slew_ps eco_clock_upsize eco_clock_fixed_drivers
     if {$phase ne "shift"} {
@@ -30,7 +39,7 @@ proc eco_upsize_clock_leaves {} {
     set db [ord::get_db]
     dict for {name inst} $drivers {
         set master [[$inst getMaster] getName]
-        if {$name in $eco_clock_fixed_drivers} {
+        if {[eco_fixed_clock_driver $name]} {
             puts "eco: clock driver $name ($master) is balanced by the tree stage, left as it is"
             continue
         }
@@ -64,6 +73,20 @@ proc eco_port_tap {} {
     if {$tap_net eq "NULL"} {
         return
     }
+    # Where the tree stage grouped the tap's registers behind leaf buffers, a register joins the
+    # nearest leaf
+    set tap_leaves {}
+    foreach inst [$block getInsts] {
+        if {[string match port_tap_leaf_* [$inst getName]]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend tap_leaves [list $inst [$iterm getNet]]
+                }
+            }
+        }
+    }
+    set tap_nets [lmap item $tap_leaves {lindex $item 1}]
+    lappend tap_nets $tap_net
     set root_net [[$block findBTerm clk_fast] getNet]
     set moved 0
     foreach bterm [$block getBTerms] {
@@ -97,7 +120,7 @@ proc eco_port_tap {} {
         }
         set clock_iterm [$register findITerm CLK]
         set clock_net [$clock_iterm getNet]
-        if {$clock_net eq $tap_net} {
+        if {$clock_net in $tap_nets} {
             continue
         }
         # Only a clock that buffers alone bring from the port
@@ -122,10 +145,24 @@ proc eco_port_tap {} {
         if {!$free} {
             continue
         }
+        set target $tap_net
+        if {[llength $tap_leaves] > 0} {
+            lassign [$register getLocation] register_x register_y
+            set nearest ""
+            foreach item $tap_leaves {
+                lassign $item leaf leaf_net
+                lassign [$leaf getLocation] leaf_x leaf_y
+                set distance [expr {abs($leaf_x - $register_x) + abs($leaf_y - $register_y)}]
+                if {$nearest eq "" || $distance < $nearest} {
+                    set nearest $distance
+                    set target $leaf_net
+                }
+            }
+        }
         $clock_iterm disconnect
-        $clock_iterm connect $tap_net
-        lappend eco_nets $clock_net $tap_net
-        puts "eco: port register [$register getName] behind [$bterm getName] moved to the port tap"
+        $clock_iterm connect $target
+        lappend eco_nets $clock_net $target
+        puts "eco: port register [$register getName] behind [$bterm getName] moved to the port tap ([$target getName])"
         incr moved
     }
     puts "eco: $moved port registers moved to the port tap"
@@ -167,7 +204,7 @@ proc eco_split_clock_leaves {} {
             }
         }
         if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] ||
-                [[$driver getInst] getName] in $eco_clock_fixed_drivers} {
+                [eco_fixed_clock_driver [[$driver getInst] getName]]} {
             continue
         }
         lassign [$driver getAvgXY] found driver_x driver_y

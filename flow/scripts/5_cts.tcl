@@ -577,6 +577,52 @@ if {[info exists cts_port_tap_buffer]} {
         $iterm disconnect
         $iterm connect $tap_net
     }
+    # Group the tap's registers along the lane, each group within cts_port_tap_group_span um in x,
+    # behind a leaf buffer of its own at the group's middle. From the tap alone, its registers stood
+    # up to 39 um east of it and read 67.95 ps of clock slew at TT against 60 ps (sign-off run S11
+    # of run L13).
+    if {![info exists cts_port_tap_group_span]} {
+        set cts_port_tap_group_span 40
+    }
+    if {![info exists cts_port_tap_leaf_buffer]} {
+        set cts_port_tap_leaf_buffer BUFx8_ASAP7_75t_L
+    }
+    set placed {}
+    foreach iterm $port_iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend placed [list [expr {double($x) / $dbu}] $iterm]
+    }
+    set groups {}
+    set group {}
+    set start ""
+    foreach item [lsort -real -index 0 $placed] {
+        lassign $item x iterm
+        if {$start ne "" && $x - $start > $cts_port_tap_group_span} {
+            lappend groups $group
+            set group {}
+            set start ""
+        }
+        if {$start eq ""} {
+            set start $x
+        }
+        lappend group $iterm
+    }
+    lappend groups $group
+    if {[llength $groups] > 1} {
+        set index 0
+        foreach group $groups {
+            lassign [pin_centroid $group] group_x group_y
+            set leaf_net [odb::dbNet_create $block ${cts_root_port}_ports_$index]
+            $leaf_net setSigType CLOCK
+            add_clock_buffer $cts_port_tap_leaf_buffer port_tap_leaf_$index $tap_net $leaf_net $group_x $group_y
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $leaf_net
+            }
+            puts [format "cts: port tap leaf %d drives %d registers from (%.1f, %.1f)" $index [llength $group] $group_x $group_y]
+            incr index
+        }
+    }
     # Leaves left without loads go
     set removed 1
     while {$removed} {

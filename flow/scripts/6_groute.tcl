@@ -25,6 +25,12 @@ set_groute_adjustment
 global_route -congestion_report_file $build_dir/6_groute_congestion.rpt -congestion_iterations 50 -verbose
 estimate_parasitics -global_routing
 
+# Read the constraints again on the routed estimate, so that each port budget counts from the
+# register nearest the mean arrival on these wires, as sign-off chooses it on its parasitics (read
+# on a database without wires, the change stage of run L13 counted from a register 45 ps late at FF)
+read_flow_sdc
+estimate_parasitics -global_routing
+
 # Repair with routed parasitics, leaving the fast corner to its own session
 repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
 global_route -start_incremental

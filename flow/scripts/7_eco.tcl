@@ -120,6 +120,20 @@ source $eco_script
 
 # Time on the extracted wires
 extract_kit_parasitics $build_dir/${output}_in.spef $corners
+
+# Read the constraints again on the extracted wires, so that each port budget counts from the
+# register nearest the mean arrival on these wires, as sign-off chooses it on its parasitics. Read
+# before the wires, they counted from u_clocks/stretch_q[0] at 245.6 ps at FF in run L13, where
+# sign-off counts from a register at 200.7 ps, and the scan_in[1] hold path read +32.5 ps in this
+# stage and -12.3 ps in sign-off (S11). The wires are read again after the constraints' loads.
+if {$phase eq "shift"} {
+    read_sdc $::env(SHIFT_SDC_FILE)
+} else {
+    read_sdc $::env(SDC_FILE)
+}
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/${output}_in.spef
+}
 # OpenSTA's worst_slack_cmd gives seconds: every figure is taken to ps before it is compared. Until
 # this conversion each check read -0.0 ps and passed, so no round repaired hold (run T9 read -0.0
 # ps where sign-off read -36.3 ps on the same wires)
@@ -136,10 +150,12 @@ proc session_check {} {
         }
         func {
             set worst [worst_slack_ps max]
+            set hold [worst_slack_ps min]
             set slews [sta::max_slew_violation_count]
             set caps [sta::max_capacitance_violation_count]
-            set text [format "func setup %.1f ps, %d slew and %d capacitance violations" $worst $slews $caps]
-            set clean [expr {$worst >= -$eco_tolerance && $slews == 0 && $caps == 0}]
+            set text [format "func setup %.1f ps, hold at the slow corner %.1f ps, %d slew and %d capacitance violations" \
+                $worst $hold $slews $caps]
+            set clean [expr {$worst >= -$eco_tolerance && $hold >= -$eco_tolerance && $slews == 0 && $caps == 0}]
         }
         hold {
             set worst [worst_slack_ps min]
@@ -189,6 +205,14 @@ if {!$check_only && (!$clean || $clock_edits)} {
             repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
             eco_repair -setup -setup_margin $eco_setup_margin -max_passes $cts_repair_passes \
                 -max_utilization $eco_max_utilization
+            # Hold at the slow corner too: sign-off S11 read the scan_in[1] hold path -18.5 ps at SS
+            # and -12.3 ps at FF, so the fast corner's session alone can leave it short at SS
+            if {[worst_slack_ps min] < $eco_hold_margin} {
+                unset_dont_use [get_lib_cells $hold_delay_cells]
+                hold_tap_crossings $eco_hold_margin
+                eco_repair -hold -hold_margin $eco_hold_margin -max_utilization $eco_max_utilization
+                set_dont_use [get_lib_cells $hold_delay_cells]
+            }
         }
         hold {
             unset_dont_use [get_lib_cells $hold_delay_cells]

@@ -34,6 +34,11 @@ puts "final: wrote $build_dir/8_final.odb, .def and .v"
 
 # Extract and time each corner on its own parasitics
 extract_kit_parasitics $build_dir/8_final.spef {slow fast}
+# Count the port budgets from the register nearest the mean on the extracted wires, as sign-off does
+read_sdc $::env(SDC_FILE)
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/8_final.spef
+}
 report_design_area
 report_utilization $build_dir/8_final_utilization.rpt
 report_clock_slack $build_dir/8_final_timing_slow.rpt slow

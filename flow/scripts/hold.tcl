@@ -50,6 +50,19 @@ if {$routed} {
     estimate_parasitics -placement
 }
 
+# Read the constraints again on these wires, so that each port budget counts from the register
+# nearest the mean arrival on them, as sign-off chooses it on its parasitics
+if {$mode eq "shift"} {
+    read_sdc $::env(SHIFT_SDC_FILE)
+} else {
+    read_flow_sdc
+}
+if {$routed} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
+
 # Repair hold with margin and legalize
 unset_dont_use [get_lib_cells $hold_delay_cells]
 hold_tap_crossings $cts_hold_margin
