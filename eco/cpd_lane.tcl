@@ -91,6 +91,47 @@ proc eco_kept_output_nets {} {
 }
 set_dont_touch [lmap net [eco_kept_output_nets] {get_nets [$net getName]}]
 
+# Take a one-input cell out of the netlist by odb edits: its loads join its input net. The
+# resizer's remove_buffers stopped on GRT-0703 in the first change session of run L14 (a global
+# route of the input net that reaches none of the cell's loads), so the nets are edited directly,
+# their wires go, and the session's global route takes them as changed nets.
+proc eco_bypass_buffer {inst} {
+    global eco_nets
+    set input_net ""
+    set output_net ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            set input_net [$iterm getNet]
+        } elseif {[$iterm isOutputSignal]} {
+            set output_net [$iterm getNet]
+        }
+    }
+    if {$input_net eq "" || $output_net eq "" || $input_net eq "NULL" || $output_net eq "NULL"} {
+        error "eco: [$inst getName] has no input or output net"
+    }
+    set loads {}
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength [$output_net getBTerms]] > 0} {
+        error "eco: [$inst getName] drives a port"
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    foreach net [list $input_net $output_net] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    lappend eco_nets $input_net
+}
+
 proc eco_level_edits {} {
     global block eco_nets hold_delay_cells
     # Hold cells in a chain behind the kept register outputs
@@ -111,7 +152,9 @@ proc eco_level_edits {} {
     }
     if {[llength $chain] > 0} {
         unset_dont_touch [lmap net [eco_kept_output_nets] {get_nets [$net getName]}]
-        remove_buffers {*}$chain
+        foreach name $chain {
+            eco_bypass_buffer [$block findInst $name]
+        }
         set_dont_touch [lmap net [eco_kept_output_nets] {get_nets [$net getName]}]
     }
     foreach net [eco_kept_output_nets] {
