@@ -109,7 +109,16 @@ set clock_control_registers {
     u_clocks/frame_sync_q* u_clocks/phase_q* u_clocks/hold_q*
     u_clocks/reset_chain?0?$* u_clocks/reset_chain?1?$*
 }
-set hold_tap_crossing_pins {u_clocks/div2_start_q*/D}
+# The tree registers behind u_clocks/frame_sync_q take their hold delay on their own pins too. Left
+# to the generic repair, they got six HB4 cells and a buffer on the frame_sync_q branch that the
+# tap's hold registers share, and the routed wires of run T14 read -89.9 ps of setup at SS from
+# frame_sync_q into u_clocks/hold_q[1] (the change stage could not remove them).
+set hold_tap_crossing_pins {
+    u_clocks/div2_start_q*/D u_clocks/aligned_q*/D u_clocks/phase_error_q*/D u_fanout/frame_sync_q*/SI
+}
+# Their delay goes up each path to the first gate input whose fan-out reaches none of the tap's
+# registers (flow/scripts/tap_crossings.tcl)
+set hold_tap_crossing_tap_registers [concat $clock_control_registers {u_clocks/div2_q* u_clocks/div4_q*}]
 set hold_tap_crossing_cell HB4xp67_ASAP7_75t_R
 set clock_unit_cells [concat {u_clocks/div2_q* u_clocks/u_div2_mux/* u_clocks/u_div2_root/*} $clock_control_registers]
 set clock_unit_nets {u_clocks/div2_q}
