@@ -300,9 +300,57 @@ proc eco_port_tap_delay {} {
     }
 }
 
+# Delay each leaf of the port tap whose registers stand more than eco_port_tap_leaf_early ps
+# before the mean register at SS, one eco_port_tap_cell at a time ahead of the leaf, until they
+# stand within eco_port_tap_leaf_target ps of it. A register's arrival is the middle of its early
+# and late arrival, as sign-off measures port skew. The tap's eastern leaf of run L14 drives only
+# four registers (u_clocks/rst_q, frame_sync_q and the two phase registers) and read them 51.3 ps
+# before the mean at SS against 40.7 ps (sign-off run S12); its larger leaf passed.
+proc eco_port_tap_leaf_delay {} {
+    global block eco_port_tap_cell eco_port_tap_leaf_early eco_port_tap_leaf_target
+    if {![info exists eco_port_tap_leaf_early]} {
+        return
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set mean [mean_clock_arrival clk_fast slow]
+    foreach leaf [$block getInsts] {
+        set leaf_name [$leaf getName]
+        if {![string match port_tap_leaf_* $leaf_name]} {
+            continue
+        }
+        set net [[$leaf findITerm Y] getNet]
+        set pins {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend pins [get_pins [$iterm getName]]
+            }
+        }
+        if {[llength $pins] == 0} {
+            continue
+        }
+        lassign [$leaf getLocation] x y
+        for {set step 0} {$step < 4} {incr step} {
+            set total 0.0
+            foreach pin $pins {
+                set total [expr {$total + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+            }
+            set early [expr {$mean - $total / [llength $pins]}]
+            puts [format "eco: port tap leaf %s, %d registers %.1f ps before the mean of %.1f ps" \
+                $leaf_name [llength $pins] $early $mean]
+            if {$early <= ($step == 0 ? $eco_port_tap_leaf_early : $eco_port_tap_leaf_target)} {
+                break
+            }
+            set leaf_input [get_pins $leaf_name/A]
+            insert_buffer -net [get_nets -of_objects $leaf_input] -load_pins $leaf_input \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_cell $eco_port_tap_cell -buffer_name eco_${leaf_name}_delay_$step
+        }
+    }
+}
+
 # The edits of the first round: in shift, the level's own edits (eco_level_edits, if its change
 # script defines it), port registers, then the slow leaves; in func, at the slow corner alone, the
-# port tap's delay
+# port tap's delay and its leaves' delays
 proc eco_timed {} {
     global phase
     if {$phase eq "shift"} {
@@ -314,5 +362,6 @@ proc eco_timed {} {
         eco_split_clock_leaves
     } elseif {$phase eq "func"} {
         eco_port_tap_delay
+        eco_port_tap_leaf_delay
     }
 }

@@ -21,6 +21,11 @@ set eco_clock_slew_ps 55
 # -55.7 ps on the routed wires.
 set eco_leaf_split 0
 
+# The port tap's leaves are delayed while their registers stand over 30 ps before the mean at
+# SS, to within 15 ps of it (eco_port_tap_leaf_delay)
+set eco_port_tap_leaf_early 30
+set eco_port_tap_leaf_target 15
+
 # No hold cell on an input port's net. The tree stage's hold repair put HB4 cells between the
 # cfg_wdata pins and their port buffers (u_lane7/hold6389 before input12 in run L11); driven from
 # the lane pin behind the top's one BUFx24 for all eight lanes, such a cell takes 604.4 ps at SS
