@@ -428,3 +428,73 @@ figure. Records of the runs that decided something are beside this table.
      - drc, lvs and routing pass; clock slew 67.95 ps at TT on the port tap
      - 7,861.5
      - L13_T13_fourth_pass
+   * - L14
+     - cpd_lane
+     - GDS (tree stage on: port budgets counted on the session's wires, the port tap in two leaves, hold at SS in the change stage)
+     - +6.3 (change stage's round 3)
+     - -
+     - +4.7 (FF, change stage's round 3)
+     - 0
+     - 0 router violations
+     - 7,860.4 (sign-off)
+     - L14_T15_fifth_pass
+   * - S12
+     - cpd_lane
+     - sign-off of L14, whole, recorded
+     - +6.3 (setup/func/SS)
+     - -
+     - +4.7 (hold/func/FF)
+     - -
+     - drc, lvs and routing pass; clock slew 59.45 ps at TT (pass); port skew 51.3 ps at SS on the tap's eastern leaf (miss)
+     - 7,860.4
+     - L14_T15_fifth_pass
+   * - T14
+     - mccall_cpd
+     - change stage on L13's views; stopped in round 2
+     - -89.9 (routed, ``frame_sync_q`` into ``hold_q[1]`` through six HB4 cells)
+     - -
+     - +5.8 (FF, round 2)
+     - -
+     - 0 router violations (detailed route)
+     - -
+     - L14_T15_fifth_pass
+   * - T15
+     - mccall_cpd
+     - change stage's round 1 on L14's views; stopped for T16
+     - -21.8 (routed, into ``u_lane7/cfg_wdata[0]``; -13.8 after the round's repair)
+     - -
+     - -20.0 (FF, routed, before repair)
+     - -
+     - -
+     - -
+     - L14_T15_fifth_pass
+   * - L15
+     - cpd_lane
+     - GDS (change stage rerun with the port tap's leaves delayed to the mean)
+     - +22.7 (change stage's round 2)
+     - -
+     - +4.2 (FF, change stage's round 2)
+     - 0
+     - 0 router violations
+     - 7,860.3 (sign-off)
+     - L14_T15_fifth_pass
+   * - S13
+     - cpd_lane
+     - sign-off of L15 from its worktree, whole (figures not kept)
+     - +22.7 (output_setup/func/SS)
+     - -
+     - +4.2 (hold/func/FF)
+     - -
+     - every check passes but the two stale pending rows; lock had nothing to compare there
+     - 7,860.3
+     - L14_T15_fifth_pass
+   * - S14
+     - cpd_lane
+     - sign-off of L15, whole, recorded: SIGNOFF PASS
+     - +22.7 (output_setup/func/SS)
+     - -
+     - +4.2 (hold/func/FF)
+     - -
+     - 27 checks pass
+     - 7,860.3
+     - L14_T15_fifth_pass

@@ -10,47 +10,47 @@ the project's own Yosys and OpenROAD Tcl flow, driven by make.
 
 The picture is the routed top of run T12 from its GDS: the eight lanes stacked in the west
 column behind the port-buffer strip, the SRAM pairs and their channels east of them, under the
-M7 grid. Below it is the routed lane of run L13 (M4 to M6). Both are drawn by
+M7 grid. Below it is the routed lane of run L15 (M4 to M6). Both are drawn by
 `scripts/layout_picture.py`.
 
-![Routed lane, run L13](doc/images/cpd_lane.png)
+![Routed lane, run L15](doc/images/cpd_lane.png)
 
-**Status: not signed off.** The lane was rebuilt in this pass (run L13, sign-off run S11:
-25 checks pass; hold fails by 18.5 ps on one scan-input endpoint and clock slew at TT reads 67.95 ps on 9 pins of the port tap). The top was not rebuilt on it: its last GDS and sign-off are run T12 on the lane
-views of run L11 (sign-off run S9: 28 pass, 2 fail; setup -6.5 ps on 3 endpoints, and its level
-check because the lane failed). Neither level says SIGNOFF PASS. Every miss stands in
-`signoff/pending` with its figure and cause.
+**Status: the lane is signed off; the top is not.** The lane was rebuilt from its tree stage in
+this pass (runs L14 and L15); whole sign-off run S14 of L15 from this checkout says SIGNOFF PASS
+(27 checks). The top is being rebuilt on L15's views (run T16); its last GDS and sign-off are
+still run T12 on the views of L11 (sign-off run S9: setup -6.5 ps on 3 endpoints and its level
+check). Every open item stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 Figures name the run that made them (`runs/index.rst`). Sign-off figures come from the sign-off
 command on the final GDS and its own extraction; "own check" figures from the project's scripts
-on the final databases with sign-off's parasitics (runs S8 and S9 unless named). Lane figures
-from S8 and the own checks on L11 describe the lane that the top T12 was built on, not L13.
+on the final databases with sign-off's parasitics (runs S8 and S9 unless named). Figures from S8,
+S9 and the own checks on L11 and T12 describe the top T12 and the lane it was built on, not L15.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, lane, every mode and corner | 0 ps | +7.7 ps | S11 |
-| Hold, lane | 0 ps | -18.5 ps at SS in func on one endpoint, `scan_in[1]` into a first scan flop's SI (miss); every other endpoint meets hold | S11 |
+| Setup, lane, every mode and corner | 0 ps | +22.7 ps (func SS, `lane_phase[0]`) | S14 |
+| Hold, lane | 0 ps | +4.2 ps (FF; +12.4 ps at SS) | S14 |
 | Setup, top | 0 ps | -6.5 ps func SS, 3 endpoints from `u_clocks/div2_start_q` into `u_cfg/bus_wdata_q` (miss) | S9 |
 | Hold, top | 0 ps | +4.2 ps | S9 |
-| Port registers against the mean arrival | 40.7 ps | lane and top pass at every corner | S11, S9 |
-| Clock-pin slew at TT | 60 ps | lane 67.95 ps on 9 pins of the port tap (miss); top passes | S11, S9 |
+| Port registers against the mean arrival | 40.7 ps | lane passes at every corner (`clk_fast` 10.3 ps at SS); top passes | S14, S9 |
+| Clock-pin slew at TT | 60 ps | lane 59.45 ps (pass); top passes | S14, S9 |
 | Symbol time (bench) | 24,576 `clk_fast` cycles | 24,576 | S11, S9 bench |
 | Latency, last pilot in to first east beat | 120 cycles, the same every symbol | 101 on every checked symbol (19 symbols over 7 traffic runs) | top bench |
-| Power, static IR drop | 1.5% per level | lane 24.06 mW and top 274.47 mW; IR passes at both levels | S11, S9 |
+| Power, static IR drop | 1.5% per level | lane 24.07 mW, IR 0.31%; top 274.47 mW; IR passes at both levels | S14, S9 |
 | Equivalence, RTL comparison, gate-level runs | pass | pass at both levels, final netlists included | S11, S9 |
 | DRC, LVS, routing | clean | pass at both levels | S11, S9 |
 | Electrical | clean | pass at both levels (every port buffered) | S11, S9 |
-| SLVT share | 28% | lane (L13) and top 0.0% | own check |
-| Lane utilization | 58% | 57.6% final | own check, L13 |
+| SLVT share | 28% | lane (L15) and top 0.0% | own check |
+| Lane utilization | 58% | 57.6% final | own check, L15 |
 | Top utilization | 52% +- 2% | 51.3% final | own check, T12 |
-| `clk_fast` insertion | 600 ps from the top's pin | lane 459.7 ps from its own pin (L13); top 661.5 ps at SS (miss), 436.5 ps at FF | own check |
+| `clk_fast` insertion | 600 ps from the top's pin | lane 468.4 ps from its own pin at SS (L15); top 661.5 ps at SS (miss), 436.5 ps at FF (T12) | own check |
 | Divided clock insertion | 715 ps | at SS from the top's pin: top's `clk_div2` 699.1 ps; lanes' `clk_div2` 703.8 to 707.1 ps, `clk_div4` 660.0 to 660.8 ps | own check |
-| Skew per domain | 100 ps | lane (L13, S11's parasitics) `clk_fast` 125.3 ps func SS and 164.1 ps shift SS (miss), FF passes; top `clk_fast` 462.4 ps over every sink with the divider tap's registers, `clk_div2` 184.2 ps (miss) | own check |
-| Crossing arrival difference in a lane | 80 ps | flat over all eight lanes: `clk_fast` to `clk_div2` 85.1 ps func SS and 83.3 ps shift SS (miss, 441 pairs a lane); FF passes (40.2 ps); every other pair passes | own check |
+| Skew per domain | 100 ps | lane (L15, S13's parasitics) `clk_fast` 106.3 ps func SS and 132.8 ps shift SS (miss), FF passes; top `clk_fast` 462.4 ps over every sink with the divider tap's registers, `clk_div2` 184.2 ps (miss) | own check |
+| Crossing arrival difference in a lane | 80 ps | one lane alone (L15, S13's parasitics): `clk_fast` to `clk_div2` 68.4 ps func SS and 66.5 ps shift SS (pass); flat over all eight lanes of T12 (L11's lanes, S8 and S9): `clk_fast` to `clk_div2` 85.1 ps func SS and 83.3 ps shift SS (miss, 441 pairs a lane); FF passes (40.2 ps); every other pair passes | own check |
 | Crossing arrival difference lane to top | 100 ps | pass: lane to top -84.0 ps shift SS, top to lane -50.9 ps SS and +55.2 ps FF (table in `doc/integration.rst`) | own check |
-| Scan shift, final databases | every chain | lane 4 chains pass (L13); top 36 chains pass (T12 with L11's lanes) | own check |
+| Scan shift, final databases | every chain | lane 4 chains pass (L15); top 36 chains pass (T12 with L11's lanes) | own check |
 | Flat timing | 0 ps | on L11 and T12: func SS `clk_fast` setup -207.2 ps (131 endpoints, miss); func FF passes; shift SS passes, the 194 clock-gate test enables named apart (run again on S8 and S9 in this pass); not run on L13 | own check |
 | Cells at synthesis | 52,000 lane, 24,000 top (planned) | 41,866 lane, 17,857 top | S11, S9 |
 | Coverage, lines / branches | 90% / 90% | pass at both levels | S11, S9 |
