@@ -295,3 +295,32 @@ cause found, the change, and the run or test that shows the result.
      - The check names them apart and fails on every other unconstrained endpoint.
      - Flat shift SS on S8 and S9: passes with 194 enables named; a copy of the shift constraints
        without the fast output delays fails it (178 endpoints).
+   * - The port budgets' reference register (``at_mean_arrival``) was chosen when the flow's
+       sessions read the constraints, before any wire parasitics: the change stage of L13
+       counted ``scan_in[1]`` from a register 45 ps late at FF and read +32.5 ps of hold where
+       sign-off read -12.3 ps (S11: -18.5 ps at SS).
+     - Every session after the tree reads the constraints again once its wires are estimated or
+       extracted, and the parasitics after them; the change stage's functional session at SS
+       repairs hold too.
+     - Sign-off run S14 of run L15: hold +4.2 ps at FF and +12.4 ps at SS; the endpoint is no
+       longer among the worst. A session that read L13's database in the old order reproduced
+       +32.5 ps, and in the new order S11's -12.3 ps.
+   * - The lane's port tap drove its registers over 80 um, and read 67.95 ps of clock slew at TT
+       (S11).
+     - The tree stage groups the tap's registers along the lane, each group within 40 um, behind
+       a leaf buffer of its own; the change stage delays a leaf whose registers stand over 30 ps
+       before the mean at SS.
+     - Sign-off run S12 of L14: slew 59.45 ps, but port skew 51.3 ps on the eastern leaf; S14 of
+       L15 with the leaf delays: slew 59.45 ps and port skew 10.3 ps, both pass.
+   * - The resizer's ``remove_buffers`` stopped the lane's first change session on GRT-0703 (run
+       L14).
+     - The change script takes such cells out by netlist edits and lets the session's global
+       route take the nets as changed.
+     - L14's and L15's change stages ran through.
+   * - Hold repair for the tree registers behind the top's ``u_clocks/frame_sync_q`` put six HB4
+       cells on a branch that the tap's own hold registers share: -89.9 ps of setup at SS on
+       T14's routed wires; on the pins themselves the delay slowed tree-to-tree paths.
+     - ``tap_crossings.tcl`` puts each delay cell at the first gate input on the path whose
+       fan-out reaches no register of the tap; the detailed placer is set up first (an insertion
+       stopped on signal 8 without it).
+     - Runs T15 and T16: no path from ``frame_sync_q`` among the routed misses.

@@ -38,8 +38,8 @@ within each lane (limit 80 ps) and from each lane to the top and back (limit 100
 and ``shift`` at SS and FF. The difference is the capture register's clock arrival less the launch
 register's. In ``shift`` every register is on ``clk_fast``, and the pairs keep their functional
 clocks. The table gives, for each kind of pair, the worst of the eight lanes with the number of
-register pairs in each lane. Run T12 and lane run L11, with the parasitics of sign-off runs S9 and
-S8:
+register pairs in each lane. Run T16 and lane run L15, with the parasitics of sign-off runs S16 and
+S14; the table is written by ``scripts/crossing_table.py`` from the check's log:
 
 .. list-table::
    :header-rows: 1
@@ -55,257 +55,202 @@ S8:
      - in a lane
      - ``clk_div4`` to ``clk_div2``
      - 5 a lane
-     - -7.7
+     - -8.5
      - 80
-     - ``u_lane0/u_west_rx/abort_count_q[0]`` to ``u_lane0/u_lane_tx/abort_capture_q[0]``
+     - ``u_lane0/u_west_rx/latest_open_q`` to ``u_lane0/u_lane_tx/latest_open_capture_q``
    * - func FF
      - in a lane
      - ``clk_div4`` to ``clk_fast``
      - 109 a lane
-     - -45.6
+     - -48.6
      - 80
-     - ``u_lane0/u_west_rx/beat_data_n[82]`` to ``u_lane0/u_serializer/data_q[82]``
+     - ``u_lane0/u_west_rx/beat_data_n[34]`` to ``u_lane0/u_serializer/data_q[34]``
    * - func FF
      - in a lane
      - ``clk_fast`` to ``clk_div2``
      - 441 a lane
-     - +40.2
+     - +31.1
      - 80
      - ``u_lane0/u_cancel_buffer/estimate_q[8]`` to ``u_lane0/u_canceller/in_q_q[8]``
    * - func FF
      - in a lane
      - ``clk_fast`` to ``clk_div4``
      - 3 a lane
-     - +27.6
+     - +20.2
      - 80
-     - ``u_lane3/u_clocks/div4_rst_launch_q`` to ``u_lane3/u_clocks/div4_rst_capture_q``
+     - ``u_lane0/u_clocks/div4_rst_launch_q`` to ``u_lane0/u_clocks/div4_rst_capture_q``
    * - func FF
      - lane to top
      - ``clk_div2`` to ``clk_div2``
      - 141 a lane
-     - -63.1
+     - -58.5
      - 100
-     - ``u_lane4/u_lane_tx/lane_symbol_done`` to ``u_bank4/done_q``
+     - ``u_lane2/u_lane_tx/lane_symbol_done`` to ``u_bank2/done_q``
    * - func FF
      - lane to top
      - ``clk_fast`` to ``clk_fast``
      - 2 a lane
-     - -50.2
+     - -34.7
      - 100
-     - ``u_lane5/u_clocks/phase_q[0]`` to ``u_clocks/lane_phase_q[10]``
-   * - func FF
-     - top
-     - ``clk_div2`` to ``clk_fast``
-     - 207
-     - -72.1
-     - none
-     - ``u_stream/decision_dropped_q`` to ``u_cfg/bus_wdata_q[6]``
-   * - func FF
-     - top
-     - ``clk_fast`` to ``clk_div2``
-     - 36
-     - +67.4
-     - none
-     - ``u_clocks/div2_rst_launch_q`` to ``u_clocks/div2_rst_capture_q``
+     - ``u_lane3/u_clocks/phase_q[0]`` to ``u_clocks/lane_phase_q[6]``
    * - func FF
      - top to lane
      - ``clk_fast`` to ``clk_fast``
      - 39 a lane
-     - +55.2
+     - +46.0
      - 100
-     - ``u_cfg/bus_addr_q[3]`` to ``u_lane4/u_cfg/port_addr_q[3]``
+     - ``u_cfg/bus_wdata_q[3]`` to ``u_lane3/u_cfg/port_wdata_q[3]``
    * - func SS
      - in a lane
      - ``clk_div4`` to ``clk_div2``
      - 5 a lane
-     - +33.7
+     - +30.7
      - 80
-     - ``u_lane5/u_west_rx/start_count_q[0]`` to ``u_lane5/u_lane_tx/start_capture_q[0]``
+     - ``u_lane0/u_west_rx/start_count_q[0]`` to ``u_lane0/u_lane_tx/start_capture_q[0]``
    * - func SS
      - in a lane
      - ``clk_div4`` to ``clk_fast``
      - 109 a lane
-     - -44.7
+     - -51.8
      - 80
-     - ``u_lane0/u_west_rx/beat_data_n[36]`` to ``u_lane0/u_serializer/data_q[36]``
+     - ``u_lane0/u_west_rx/beat_data_n[34]`` to ``u_lane0/u_serializer/data_q[34]``
    * - func SS
      - in a lane
      - ``clk_fast`` to ``clk_div2``
      - 441 a lane
-     - +85.1 (miss)
+     - +68.5
      - 80
-     - ``u_lane4/u_cancel_buffer/estimate_q[8]`` to ``u_lane4/u_canceller/in_q_q[8]``
+     - ``u_lane3/u_cancel_buffer/estimate_q[8]`` to ``u_lane3/u_canceller/in_q_q[8]``
    * - func SS
      - in a lane
      - ``clk_fast`` to ``clk_div4``
      - 3 a lane
-     - +44.7
+     - +31.3
      - 80
-     - ``u_lane3/u_clocks/div4_rst_launch_q`` to ``u_lane3/u_clocks/div4_rst_capture_q``
+     - ``u_lane2/u_clocks/div4_rst_launch_q`` to ``u_lane2/u_clocks/div4_rst_capture_q``
    * - func SS
      - lane to top
      - ``clk_div2`` to ``clk_div2``
      - 141 a lane
-     - -80.8
+     - -75.7
      - 100
      - ``u_lane2/u_lane_tx/lane_symbol_done`` to ``u_bank2/done_q``
    * - func SS
      - lane to top
      - ``clk_fast`` to ``clk_fast``
      - 2 a lane
-     - +40.7
+     - +40.3
      - 100
-     - ``u_lane2/u_clocks/phase_q[1]`` to ``u_clocks/lane_phase_q[5]``
-   * - func SS
-     - top
-     - ``clk_div2`` to ``clk_fast``
-     - 207
-     - -65.9
-     - none
-     - ``u_stream/decision_dropped_q`` to ``u_cfg/dropped_count_q[2]``
-   * - func SS
-     - top
-     - ``clk_fast`` to ``clk_div2``
-     - 36
-     - +54.1
-     - none
-     - ``u_clocks/div2_rst_launch_q`` to ``u_clocks/div2_rst_capture_q``
+     - ``u_lane4/u_clocks/phase_q[0]`` to ``u_clocks/lane_phase_q[8]``
    * - func SS
      - top to lane
      - ``clk_fast`` to ``clk_fast``
      - 39 a lane
-     - -50.9
+     - -35.0
      - 100
-     - ``u_cfg/bus_wdata_q[15]`` to ``u_lane2/u_cfg/port_wdata_q[15]``
+     - ``u_cfg/bus_wdata_q[27]`` to ``u_lane0/u_cfg/port_wdata_q[27]``
    * - shift FF
      - in a lane
      - ``clk_div4`` to ``clk_div2``
      - 5 a lane
-     - -8.5
+     - -9.4
      - 80
-     - ``u_lane0/u_west_rx/abort_count_q[0]`` to ``u_lane0/u_lane_tx/abort_capture_q[0]``
+     - ``u_lane0/u_west_rx/latest_open_q`` to ``u_lane0/u_lane_tx/latest_open_capture_q``
    * - shift FF
      - in a lane
      - ``clk_div4`` to ``clk_fast``
      - 109 a lane
-     - -45.5
+     - -48.6
      - 80
-     - ``u_lane0/u_west_rx/beat_data_n[82]`` to ``u_lane0/u_serializer/data_q[82]``
+     - ``u_lane1/u_west_rx/beat_data_n[34]`` to ``u_lane1/u_serializer/data_q[34]``
    * - shift FF
      - in a lane
      - ``clk_fast`` to ``clk_div2``
      - 441 a lane
-     - +39.4
+     - -30.5
      - 80
-     - ``u_lane3/u_cancel_buffer/estimate_q[8]`` to ``u_lane3/u_canceller/in_q_q[8]``
+     - ``u_lane0/u_clocks/div2_rst_launch_q`` to ``u_lane0/u_clocks/div2_rst_capture_q``
    * - shift FF
      - in a lane
      - ``clk_fast`` to ``clk_div4``
      - 3 a lane
-     - +27.5
+     - +20.2
      - 80
-     - ``u_lane1/u_clocks/div4_rst_launch_q`` to ``u_lane1/u_clocks/div4_rst_capture_q``
+     - ``u_lane0/u_clocks/div4_rst_launch_q`` to ``u_lane0/u_clocks/div4_rst_capture_q``
    * - shift FF
      - lane to top
      - ``clk_div2`` to ``clk_div2``
      - 141 a lane
-     - -64.9
+     - -61.1
      - 100
-     - ``u_lane5/u_lane_tx/lane_symbol_done`` to ``u_bank5/done_q``
+     - ``u_lane2/u_lane_tx/lane_symbol_done`` to ``u_bank2/done_q``
    * - shift FF
      - lane to top
      - ``clk_fast`` to ``clk_fast``
      - 2 a lane
-     - -50.2
+     - -34.7
      - 100
-     - ``u_lane5/u_clocks/phase_q[0]`` to ``u_clocks/lane_phase_q[10]``
-   * - shift FF
-     - top
-     - ``clk_div2`` to ``clk_fast``
-     - 207
-     - -69.5
-     - none
-     - ``u_stream/decision_dropped_q`` to ``u_cfg/bus_wdata_q[6]``
-   * - shift FF
-     - top
-     - ``clk_fast`` to ``clk_div2``
-     - 36
-     - +64.8
-     - none
-     - ``u_clocks/div2_rst_launch_q`` to ``u_clocks/div2_rst_capture_q``
+     - ``u_lane3/u_clocks/phase_q[0]`` to ``u_clocks/lane_phase_q[6]``
    * - shift FF
      - top to lane
      - ``clk_fast`` to ``clk_fast``
      - 39 a lane
-     - +55.2
+     - +46.0
      - 100
-     - ``u_cfg/bus_addr_q[3]`` to ``u_lane4/u_cfg/port_addr_q[3]``
+     - ``u_cfg/bus_wdata_q[3]`` to ``u_lane3/u_cfg/port_wdata_q[3]``
    * - shift SS
      - in a lane
      - ``clk_div4`` to ``clk_div2``
      - 5 a lane
-     - +32.4
+     - +29.1
      - 80
-     - ``u_lane0/u_west_rx/start_count_q[0]`` to ``u_lane0/u_lane_tx/start_capture_q[0]``
+     - ``u_lane2/u_west_rx/start_count_q[0]`` to ``u_lane2/u_lane_tx/start_capture_q[0]``
    * - shift SS
      - in a lane
      - ``clk_div4`` to ``clk_fast``
      - 109 a lane
-     - -44.2
+     - -51.5
      - 80
-     - ``u_lane3/u_west_rx/beat_data_n[36]`` to ``u_lane3/u_serializer/data_q[36]``
+     - ``u_lane0/u_west_rx/beat_data_n[34]`` to ``u_lane0/u_serializer/data_q[34]``
    * - shift SS
      - in a lane
      - ``clk_fast`` to ``clk_div2``
      - 441 a lane
-     - +83.3 (miss)
+     - +66.6
      - 80
-     - ``u_lane3/u_cancel_buffer/estimate_q[8]`` to ``u_lane3/u_canceller/in_q_q[8]``
+     - ``u_lane4/u_cancel_buffer/estimate_q[8]`` to ``u_lane4/u_canceller/in_q_q[8]``
    * - shift SS
      - in a lane
      - ``clk_fast`` to ``clk_div4``
      - 3 a lane
-     - +44.1
+     - +31.0
      - 80
      - ``u_lane0/u_clocks/div4_rst_launch_q`` to ``u_lane0/u_clocks/div4_rst_capture_q``
    * - shift SS
      - lane to top
      - ``clk_div2`` to ``clk_div2``
      - 141 a lane
-     - -84.0
+     - -80.1
      - 100
      - ``u_lane2/u_lane_tx/lane_symbol_done`` to ``u_bank2/done_q``
    * - shift SS
      - lane to top
      - ``clk_fast`` to ``clk_fast``
      - 2 a lane
-     - +40.7
+     - +40.3
      - 100
-     - ``u_lane2/u_clocks/phase_q[1]`` to ``u_clocks/lane_phase_q[5]``
-   * - shift SS
-     - top
-     - ``clk_div2`` to ``clk_fast``
-     - 207
-     - -60.8
-     - none
-     - ``u_stream/decision_dropped_q`` to ``u_cfg/dropped_count_q[2]``
-   * - shift SS
-     - top
-     - ``clk_fast`` to ``clk_div2``
-     - 36
-     - +49.1
-     - none
-     - ``u_clocks/div2_rst_launch_q`` to ``u_clocks/div2_rst_capture_q``
+     - ``u_lane4/u_clocks/phase_q[0]`` to ``u_clocks/lane_phase_q[8]``
    * - shift SS
      - top to lane
      - ``clk_fast`` to ``clk_fast``
      - 39 a lane
-     - -50.9
+     - -35.0
      - 100
-     - ``u_cfg/bus_wdata_q[15]`` to ``u_lane2/u_cfg/port_wdata_q[15]``
+     - ``u_cfg/bus_wdata_q[27]`` to ``u_lane0/u_cfg/port_wdata_q[27]``
 
-The lanes' ``clk_fast`` to ``clk_div2`` pairs miss at SS in both modes (85.1 ps and 83.3 ps); every
-boundary pair passes. The top's own pairs have no limit in the specification and are listed only.
+Every pair passes in both modes at both corners: the lanes' ``clk_fast`` to ``clk_div2`` pairs read
+68.5 ps at SS (85.1 ps on T12 with L11's lanes), and the widest boundary pair -80.1 ps in shift at
+SS. The top's own pairs have no limit in the specification and are left out of the table.
 
 Resets
 ------

@@ -202,3 +202,96 @@ IR drop 0.31%, 7,860.3 um2 of cells, 185,095 um of wire. ``runs/signoff.csv`` ho
 Own checks on L15 (``build/`` at L15): floorplan (every item passes, 57.6% utilization), SLVT (0 of
 45,039 cells), scan shift (4 chains, 3,131 bits each, 0 wrong) and the clock check above (skew
 misses at SS in both modes).
+
+Run T16 (top on L15's views)
+----------------------------
+
+``make top-final`` at eight threads from commit fdee529 on L15's views, from synthesis: placement
+106 s (50.2%), tree 59 s and 30 s, global route 99, 70 and 56 s (51.3%), detailed route 1,278 s
+with no violation, change stage 1,506 s, final 60 s. At global route ``clk_fast`` met setup by
+0.1 ps at SS and hold by 30.1 ps at SS and 14.3 ps at FF. On the routed wires:
+
+.. list-table:: T16's change stage, on extracted wires
+   :header-rows: 1
+
+   * - Round
+     - Shift hold (both corners)
+     - Functional session (SS)
+     - Hold (FF)
+     - Cells changed
+   * - 1
+     - +3.2 ps
+     - setup +3.3 ps, hold +8.5 ps, 21 slew violations
+     - -19.9 ps
+     - 28 + 55 + 21
+   * - 2
+     - +4.6 ps
+     - setup +3.8 ps, hold +29.7 ps, no slew or capacitance violation
+     - +4.6 ps
+     - 0
+
+The cfg bus into ``u_lane7``, which had read -21.8 ps on L14's views (T15), met setup with L15's
+later cfg port registers. The final stage's own report, with both corners in one session, reads
+the divided clocks' latencies mixed (``clk_div2`` setup -27.2 ps at SS, ``clk_fast`` hold -23.3 ps
+at SS); sign-off times one corner a session and is the judge.
+
+Sign-off runs S15 and S16 (top, T16)
+------------------------------------
+
+S15 (``signoff run signoff/mccall_cpd.toml -j 12 --record``, whole) was stopped before its DRC
+group ended: every group that had finished passed (lock, design, structure, equivalence,
+crossings, electrical, clocks, constrained, sdc, exceptions, routing, power, IR, LVS, bench,
+coverage, gate-level runs, macros, mutants), and slack failed only on the pending row
+``mccall_cpd:slack:setup/func/SS``, under which nothing failed any more. That row and the level
+row (the lane's own run now says PASS) were removed, and S16 ran whole at 14 cores.
+
+Own checks on T16 with L15's lanes
+----------------------------------
+
+- Floorplan: every item passes, utilization 51.3% (52% +- 2%). SLVT: 0 of 23,891 cells. Scan
+  shift: all 36 chains of the top shift (3,131 bits each, 0 wrong).
+- Clocks (S15's parasitics; S16 extracted the same layout again): func SS ``clk_fast``
+  insertion 668.9 ps against 600 ps, ``clk_fast`` skew 471.4 ps over 49,680 sinks and ``clk_div2``
+  skew 205.0 ps against 100 ps (miss); every divided insertion passes (697.9 ps for the top's
+  ``clk_div2``, 699.9 to 702.0 ps and 657.7 to 659.8 ps for the lanes' ``clk_div2`` and
+  ``clk_div4``); func crossings 47.2 and -75.4 ps (pass). FF: ``clk_fast`` skew 329.4 ps and
+  ``clk_div2`` skew 131.6 ps; shift: skew 497.9 ps at SS and 329.4 ps at FF, and the ``clk_div2``
+  to ``clk_fast`` crossing -81.5 ps at FF against 80 ps.
+- Flat timing (S15's and S14's parasitics): func SS fails, ``clk_fast`` setup -158.1 ps on 87
+  endpoints, from ``u_cfg/bus_wdata_q[0]`` into ``u_lane7/u_cfg/port_wdata_q[0]``: the bus bit's one
+  BUFx24 (``wire1998``) drives 141.9 fF over all eight lanes, and lane 7's port buffer
+  ``input5`` reads 527.1 ps at SS there, after which the lane's own D-side hold cell adds 121.4
+  ps. func FF passes (setup +191.1 ps, hold +4.2 ps) and shift passes at both corners. Sign-off,
+  which times the lanes through their views, meets setup on these paths; the two timings were
+  not compared path by path.
+- Crossing arrivals (S16's and S14's parasitics): every session passes. In a lane, ``clk_fast``
+  to ``clk_div2`` 68.5 ps at SS in func and 66.6 ps in shift (limit 80 ps); lane to top, worst
+  -80.1 ps in shift at SS (limit 100 ps). The table in ``doc/integration.rst`` is written from
+  this log by ``scripts/crossing_table.py``, which fails on a log with a pair line it cannot read
+  (tried on a made-up line).
+
+What was not run
+----------------
+
+- ``make signoff`` from a clean checkout and the release run: each level was built by make in
+  stages, L15's change stage in a worktree with a copy of L14's build, and T16 from synthesis on
+  L15's views.
+- The top was not rebuilt with a repeater for each lane on the cfg bus, which the flat miss
+  calls for.
+- The lane's tree, global-route and change stamps were refreshed by hand after
+  ``flow/scripts/tap_crossings.tcl`` changed while L14's make ran: the change acts only where a
+  level lists its tap's registers (the top) or inserts a cell (``check_placement``, which moves
+  nothing), so L14's result is what the committed script gives.
+
+S16, whole: **SIGNOFF PASS mccall_cpd**, 30 checks passed (lock, drc, lvs, routing, equivalence,
+gate-level runs, bench, coverage, mutants, electrical, crossings, clocks, slack, IR, power, levels
+among them); not applicable: frozen, antenna, rebuilt, record. Setup +3.8 ps at SS (the cfg bus
+from ``u_cfg/bus_wdata_q[25]`` into ``u_lane7/cfg_wdata[25]``), hold +4.6 ps at FF and +29.7 ps at
+SS, clock-pin slew 45.9 ps at TT, power 274.47 mW, IR drop 0.82%, bench latency 101 cycles and
+symbol time 24,576 cycles, coverage 99.5% of lines and branches. ``runs/signoff.csv`` holds its
+figures.
+
+``make handoff`` (then ``make -k handoff``) from the project's checkout on L15 and T16 wrote every
+view into ``build/handoff/``; its view check fails on the lane's clock-to-output arcs at SS (284
+arc edges, largest -27.78 ps on ``lane_symbol_num[1]`` rise) and TT (271, -17.46 ps), as on L11's
+views (cause in ``doc/integration.rst``).

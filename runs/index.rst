@@ -498,3 +498,33 @@ figure. Records of the runs that decided something are beside this table.
      - 27 checks pass
      - 7,860.3
      - L14_T15_fifth_pass
+   * - T16
+     - mccall_cpd
+     - GDS on L15's views
+     - +3.8 (change stage's round 2)
+     - -
+     - +4.6 (FF, change stage's round 2)
+     - 0
+     - 0 router violations
+     - 3,509.7 (sign-off, outside the lanes)
+     - L14_T15_fifth_pass
+   * - S15
+     - mccall_cpd
+     - sign-off of T16, stopped before its DRC ended
+     - pass but for a stale pending row
+     - -
+     - -
+     - -
+     - every finished group passes
+     - -
+     - L14_T15_fifth_pass
+   * - S16
+     - mccall_cpd
+     - sign-off of T16, whole, recorded: SIGNOFF PASS
+     - +3.8 (setup/func/SS)
+     - -
+     - +4.6 (hold/func/FF)
+     - -
+     - 30 checks pass
+     - 3,509.7
+     - L14_T15_fifth_pass

@@ -6,58 +6,58 @@ estimates for 16 radio units, and the top (`mccall_cpd`) stores them in 16 SRAMs
 them to the calibration solver on AXI4-Stream. It is implemented in ASAP7 at 1228.8 MHz with
 the project's own Yosys and OpenROAD Tcl flow, driven by make.
 
-![Routed top, run T12](doc/images/mccall_cpd.png)
+![Routed top, run T16](doc/images/mccall_cpd.png)
 
-The picture is the routed top of run T12 from its GDS: the eight lanes stacked in the west
+The picture is the routed top of run T16 from its GDS: the eight lanes stacked in the west
 column behind the port-buffer strip, the SRAM pairs and their channels east of them, under the
 M7 grid. Below it is the routed lane of run L15 (M4 to M6). Both are drawn by
 `scripts/layout_picture.py`.
 
 ![Routed lane, run L15](doc/images/cpd_lane.png)
 
-**Status: the lane is signed off; the top is not.** The lane was rebuilt from its tree stage in
-this pass (runs L14 and L15); whole sign-off run S14 of L15 from this checkout says SIGNOFF PASS
-(27 checks). The top is being rebuilt on L15's views (run T16); its last GDS and sign-off are
-still run T12 on the views of L11 (sign-off run S9: setup -6.5 ps on 3 endpoints and its level
-check). Every open item stands in `signoff/pending` with its figure and cause.
+**Status: both levels are signed off.** Whole sign-off runs from this checkout say SIGNOFF PASS
+at both levels: S14 for the lane (run L15, 27 checks) and S16 for the top (run T16, built on
+L15's views, 30 checks). The project's own checks still miss the flat timing of the cfg bus at SS,
+the clock skew per domain and the top's `clk_fast` insertion (open items below, with their
+figures in `signoff/pending`). The release run from a clean checkout has not been made, so no
+commit is named release 1.0 yet.
 
 ## Targets and results
 
 Figures name the run that made them (`runs/index.rst`). Sign-off figures come from the sign-off
 command on the final GDS and its own extraction; "own check" figures from the project's scripts
-on the final databases with sign-off's parasitics (runs S8 and S9 unless named). Figures from S8,
-S9 and the own checks on L11 and T12 describe the top T12 and the lane it was built on, not L15.
+on the final databases with sign-off's parasitics (runs S14 and S15 or S16 unless named).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup, lane, every mode and corner | 0 ps | +22.7 ps (func SS, `lane_phase[0]`) | S14 |
 | Hold, lane | 0 ps | +4.2 ps (FF; +12.4 ps at SS) | S14 |
-| Setup, top | 0 ps | -6.5 ps func SS, 3 endpoints from `u_clocks/div2_start_q` into `u_cfg/bus_wdata_q` (miss) | S9 |
-| Hold, top | 0 ps | +4.2 ps | S9 |
-| Port registers against the mean arrival | 40.7 ps | lane passes at every corner (`clk_fast` 10.3 ps at SS); top passes | S14, S9 |
-| Clock-pin slew at TT | 60 ps | lane 59.45 ps (pass); top passes | S14, S9 |
-| Symbol time (bench) | 24,576 `clk_fast` cycles | 24,576 | S11, S9 bench |
+| Setup, top | 0 ps | +3.8 ps (func SS, the cfg bus into `u_lane7/cfg_wdata[25]`) | S16 |
+| Hold, top | 0 ps | +4.6 ps (FF) | S16 |
+| Port registers against the mean arrival | 40.7 ps | lane passes at every corner (`clk_fast` 10.3 ps at SS); top passes | S14, S16 |
+| Clock-pin slew at TT | 60 ps | lane 59.45 ps, top 45.9 ps (pass) | S14, S16 |
+| Symbol time (bench) | 24,576 `clk_fast` cycles | 24,576 | S14, S16 bench |
 | Latency, last pilot in to first east beat | 120 cycles, the same every symbol | 101 on every checked symbol (19 symbols over 7 traffic runs) | top bench |
-| Power, static IR drop | 1.5% per level | lane 24.07 mW, IR 0.31%; top 274.47 mW; IR passes at both levels | S14, S9 |
-| Equivalence, RTL comparison, gate-level runs | pass | pass at both levels, final netlists included | S11, S9 |
-| DRC, LVS, routing | clean | pass at both levels | S11, S9 |
-| Electrical | clean | pass at both levels (every port buffered) | S11, S9 |
-| SLVT share | 28% | lane (L15) and top 0.0% | own check |
+| Power, static IR drop | 1.5% per level | lane 24.07 mW, IR 0.31%; top 274.47 mW, IR 0.82% | S14, S16 |
+| Equivalence, RTL comparison, gate-level runs | pass | pass at both levels, final netlists included | S14, S16 |
+| DRC, LVS, routing | clean | pass at both levels | S14, S16 |
+| Electrical | clean | pass at both levels (every port buffered) | S14, S16 |
+| SLVT share | 28% | lane (L15) and top (T16) 0.0% | own check |
 | Lane utilization | 58% | 57.6% final | own check, L15 |
-| Top utilization | 52% +- 2% | 51.3% final | own check, T12 |
-| `clk_fast` insertion | 600 ps from the top's pin | lane 468.4 ps from its own pin at SS (L15); top 661.5 ps at SS (miss), 436.5 ps at FF (T12) | own check |
-| Divided clock insertion | 715 ps | at SS from the top's pin: top's `clk_div2` 699.1 ps; lanes' `clk_div2` 703.8 to 707.1 ps, `clk_div4` 660.0 to 660.8 ps | own check |
-| Skew per domain | 100 ps | lane (L15, S13's parasitics) `clk_fast` 106.3 ps func SS and 132.8 ps shift SS (miss), FF passes; top `clk_fast` 462.4 ps over every sink with the divider tap's registers, `clk_div2` 184.2 ps (miss) | own check |
-| Crossing arrival difference in a lane | 80 ps | one lane alone (L15, S13's parasitics): `clk_fast` to `clk_div2` 68.4 ps func SS and 66.5 ps shift SS (pass); flat over all eight lanes of T12 (L11's lanes, S8 and S9): `clk_fast` to `clk_div2` 85.1 ps func SS and 83.3 ps shift SS (miss, 441 pairs a lane); FF passes (40.2 ps); every other pair passes | own check |
-| Crossing arrival difference lane to top | 100 ps | pass: lane to top -84.0 ps shift SS, top to lane -50.9 ps SS and +55.2 ps FF (table in `doc/integration.rst`) | own check |
-| Scan shift, final databases | every chain | lane 4 chains pass (L15); top 36 chains pass (T12 with L11's lanes) | own check |
-| Flat timing | 0 ps | on L11 and T12: func SS `clk_fast` setup -207.2 ps (131 endpoints, miss); func FF passes; shift SS passes, the 194 clock-gate test enables named apart (run again on S8 and S9 in this pass); not run on L13 | own check |
-| Cells at synthesis | 52,000 lane, 24,000 top (planned) | 41,866 lane, 17,857 top | S11, S9 |
-| Coverage, lines / branches | 90% / 90% | pass at both levels | S11, S9 |
-| Mutants caught | 26 of 30, 14 of 20 in control | pass at both levels | S11, S9 |
+| Top utilization | 52% +- 2% | 51.3% final | own check, T16 |
+| `clk_fast` insertion | 600 ps from the top's pin | lane 468.4 ps from its own pin at SS (L15); top 668.9 ps at SS (miss), 440.5 ps at FF (T16) | own check |
+| Divided clock insertion | 715 ps | at SS from the top's pin (T16): top's `clk_div2` 697.9 ps; lanes' `clk_div2` 699.9 to 702.0 ps, `clk_div4` 657.7 to 659.8 ps | own check |
+| Skew per domain | 100 ps | lane (L15) `clk_fast` 106.3 ps func SS and 132.8 ps shift SS (miss), FF passes; top (T16) `clk_fast` 471.4 ps over every sink with the divider tap's registers, `clk_div2` 205.0 ps (miss) | own check |
+| Crossing arrival difference in a lane | 80 ps | flat over all eight lanes (T16 with L15's lanes): `clk_fast` to `clk_div2` 68.5 ps func SS and 66.6 ps shift SS, 441 pairs a lane; every pair passes at both corners | own check |
+| Crossing arrival difference lane to top | 100 ps | pass: lane to top -80.1 ps shift SS, top to lane +46.0 ps FF (table in `doc/integration.rst`) | own check |
+| Scan shift, final databases | every chain | lane 4 chains pass (L15); top 36 chains pass (T16 with L15's lanes) | own check |
+| Flat timing | 0 ps | T16 with L15's lanes: func SS `clk_fast` setup -158.1 ps (87 endpoints, the cfg bus into the lanes, miss); func FF passes; shift passes at SS and FF | own check |
+| Cells at synthesis | 52,000 lane, 24,000 top (planned) | 41,866 lane, 17,857 top | S14, S16 |
+| Coverage, lines / branches | 90% / 90% | lane 99.5% / 98.5%, top 99.5% / 99.5% | S14, S16 |
+| Mutants caught | 26 of 30, 14 of 20 in control | pass at both levels (all mutants, 75% and 90% of control mutants) | S14, S16 |
 
-Measured outlines (runs L13 and T12): lane die 337.608 x 42.000 um (14,180 um2, goal 14,200), core
-336.528 x 40.770 um, 7,861.5 um2 of cells at sign-off (S11); top die 470.016 x 358.560 um (168,529 um2,
+Measured outlines (runs L15 and T16): lane die 337.608 x 42.000 um (14,180 um2, goal 14,200), core
+336.528 x 40.770 um, 7,860.3 um2 of cells at sign-off (S14); top die 470.016 x 358.560 um (168,529 um2,
 goal 169,500), core 465.696 x 354.240 um.
 
 ## RTL freeze
@@ -81,51 +81,47 @@ in ps, the SRAM clock buffers and trunk rule, the lane's port tap, hand-off of t
 database, leaf splits at the top, chain-end port buffers, the top's utilization and the own
 shift-mode checks.
 
-This pass (record `runs/L13_T13_fourth_pass.rst`):
+Closed in the fourth pass (record `runs/L13_T13_fourth_pass.rst`): no hold cell between a lane
+pin and its port buffer, the lane's reset tree kept free of hold cells, hold delay on a listed
+pin's own net (`flow/scripts/tap_crossings.tcl`), the change stage's retry on RSZ-0074, the own
+flat check's shift-mode clock-gate enables, and the cause of the view check's output-arc
+differences (`doc/integration.rst`).
 
-- The lane was rebuilt by make from synthesis (run L13): its stamps no longer matched the
-  committed settings. Placement keeps every input net whose one load is the port buffer out of
-  repair, so no hold cell stands between a lane pin and its port buffer (L11 had 540 on 147
-  nets); the change stage keeps them, releases the two scan inputs that feed their first flop
-  directly, keeps `u_clocks/rst_q`'s output net (the lane's reset tree) free of hold cells, and
-  gives the first flops and `u_clocks/stretch_q[0]` their hold delay on their own pins.
-- `flow/scripts/tap_crossings.tcl` puts the hold delay of a listed data pin on that pin's own net
-  before every hold repair. The top's period-start flag stands on the tree with its delay so
-  placed (run T13 to global route: its paths are no longer among the worst); the top's change
-  stage gives it an SDFHx4. The top has not been built to GDS with it.
-- A change-stage repair that stops on RSZ-0074 routes every net globally again and repeats once.
-- The own flat check names the clock gates' test enables apart in shift and fails on every other
-  unconstrained endpoint.
-- The cause of the view check's output-arc differences is found (`doc/integration.rst`).
+This pass (record `runs/L14_T15_fifth_pass.rst`):
+
+- Port budgets count from the register nearest the mean arrival on the session's own wires:
+  every session after the tree reads the constraints again once its wires are estimated or
+  extracted (read before them, the change stage had counted `scan_in[1]` from a register 45 ps
+  late at FF and read +32.5 ps of hold where sign-off read -12.3 ps). The change stage's
+  functional session repairs hold at SS too.
+- The lane's port tap drives its registers through leaf buffers, each over at most 40 um of the
+  lane, and the change stage delays a leaf whose registers stand over 30 ps before the mean at
+  SS (clock slew 67.95 to 59.45 ps at TT; port skew 10.3 ps at SS).
+- The change script takes the hold cell behind the lane's reset register out by netlist edits
+  (the resizer's `remove_buffers` had stopped on GRT-0703).
+- At the top, each tap-to-tree hold delay goes up its path to the first gate input whose fan-out
+  reaches no register of the divider tap, so the tree registers behind `u_clocks/frame_sync_q`
+  no longer delay the tap's own hold registers (-89.9 ps of setup on run T14's routed wires).
+- `scripts/crossing_table.py` writes the crossing table of `doc/integration.rst` from the
+  crossing check's log.
 
 Open, each with its figure in `signoff/pending`:
 
-- Lane hold, -18.5 ps at SS (S11) on one endpoint, `scan_in[1]` into
-  `u_accumulator/g_held[2].held_q[0][55]/SI`: sign-off times the input from the mean register
-  arrival and reads the path 37 ps worse than the change stage, whose own pin delay (four HB1
-  cells) read +24.8 ps at FF. S10, on the lane's first build, read -6.2 ps there.
-- Lane clock slew at TT, 67.95 ps on 9 pins of the port tap (S11): the change stage moves the two
-  phase registers onto the tap; upsizing the tap made the stage's first round time the port
-  registers on an unrouted tap net, so it is left as the tree stage built it.
-- Top: not rebuilt on L13. Its last sign-off (S9, T12 on L11's views) misses setup by 6.5 ps on
-  3 endpoints from `u_clocks/div2_start_q` and fails its level check. The flow's fix (flag on
-  the tree, delay on its own data pin, SDFHx4) was judged only at global route (T13).
-- A slew limit on the top's nets (150 ps in both SDCs) made placement insert 6,354 buffers and
-  detailed placement fail (DPL-0036): the cfg bus bits, one BUFx24 each for all eight lanes,
-  reach the farthest lane pin with 769.2 ps of slew at SS, which the lanes' budgets do not
-  assume. The floorplan has no repeater rows along the lanes' west pins.
-- Clock targets of the own check: lane (L13) `clk_fast` skew 125.3 ps at SS and the lane's
-  `clk_fast` to `clk_div2` crossing 86.6 ps (L11: 121.7 and 85.0 ps); on T12, the top's `clk_fast` insertion 661.5 ps
-  against 600 and its skew, which counts the divider tap's registers.
-- Flat timing (L11 and T12): `clk_fast` setup -207.2 ps at SS on 131 endpoints, from the top's
-  cfg bus into the lanes' cfg port registers through the hold cells that L13 no longer has.
-- `make handoff`'s view check fails on the lane's clock-to-output arcs (L11's views: -27.0 to
-  +56.0 ps at SS): OpenSTA's model writer times outputs with no external load and adds the
-  driver's delay from no load to the table's load, which over-counts a weak last driver
-  (`scan_out[0]`'s HB4: +53.1 ps at its own load) and leaves out how a long output wire slows
-  under the top's load (-27.0 ps behind 25.7 fF of wire).
-- Not run: `make signoff` end to end from a clean checkout, `make handoff` on L13, and the
-  release run.
+- Flat timing (T16 with L15's lanes, func SS): `clk_fast` setup -158.1 ps on 87 endpoints, from
+  the top's cfg bus into the lanes' cfg port registers. One BUFx24 drives each bus bit to all
+  eight lanes (141.9 fF), and the farthest lane's port buffer takes 527.1 ps at SS in flat timing,
+  more than the lane's view gives it. A 150 ps slew limit in the top's SDCs (an earlier trial)
+  made placement insert 6,354 buffers and detailed placement fail: the floorplan has no repeater
+  rows along the lanes' west pins. func FF and shift pass.
+- Clock targets of the own check: lane (L15) `clk_fast` skew 106.3 ps at SS in func and 132.8 ps
+  in shift; top (T16) `clk_fast` insertion 668.9 ps at SS against 600, its `clk_fast` skew over
+  every sink (471.4 ps) and `clk_div2` skew (205.0 ps), and the shift-mode `clk_div2` to
+  `clk_fast` crossing at FF (-81.5 ps against 80). The top's registers wait for the lanes'.
+- `make handoff` on L15 and T16 writes every view; its view check fails on the lane's
+  clock-to-output arcs (284 arc edges at SS, largest -27.8 ps on `lane_symbol_num[1]`; 271 at TT,
+  -17.5 ps): OpenSTA's model writer times outputs with no external load and adds the driver's
+  delay from no load to the table's load (cause in `doc/integration.rst`).
+- Not run: `make signoff` end to end from a clean checkout, and the release run.
 
 ## Documents
 
