@@ -20,11 +20,11 @@ send one every frame.
 
 The clock tree is built to the insertion delays that the specification gives from the macro's
 ``clk_fast`` pin (600 ps for ``clk_fast`` and 715 ps for the divided clocks). Balance your own
-``clk_fast`` tree to the macro's pin with that latency in mind. The routed macro of run T12
-meets the divided target (the top's ``clk_div2`` registers 699.1 ps and the lanes' divided
-registers 660.0 to 707.1 ps after the pin at SS) and misses the ``clk_fast`` one: its latest
-``clk_fast`` register sits 661.5 ps after the pin at SS and 436.5 ps at FF (own clock check with
-sign-off run S9's parasitics), because the lanes' registers sit about 335 ps behind their own
+``clk_fast`` tree to the macro's pin with that latency in mind. The routed macro of run T16
+meets the divided target (the top's ``clk_div2`` registers 697.9 ps and the lanes' divided
+registers 657.7 to 702.0 ps after the pin at SS) and misses the ``clk_fast`` one: its latest
+``clk_fast`` register sits 668.9 ps after the pin at SS and 440.5 ps at FF (own clock check with
+sign-off run S15's parasitics), because the lanes' registers sit about 350 ps behind their own
 pins and the trunk takes about 220 ps to reach them. The hand-off Liberty carries the latency in
 its arcs; the open items in the README say what changes.
 

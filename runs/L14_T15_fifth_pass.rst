@@ -293,5 +293,5 @@ figures.
 
 ``make handoff`` (then ``make -k handoff``) from the project's checkout on L15 and T16 wrote every
 view into ``build/handoff/``; its view check fails on the lane's clock-to-output arcs at SS (284
-arc edges, largest -27.78 ps on ``lane_symbol_num[1]`` rise) and TT (271, -17.46 ps), as on L11's
+arc edges, largest -27.78 ps on ``lane_symbol_num[1]`` rise) TT (271, -17.46 ps) and FF (162, -11.96 ps), as on L11's
 views (cause in ``doc/integration.rst``).

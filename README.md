@@ -119,7 +119,7 @@ Open, each with its figure in `signoff/pending`:
   `clk_fast` crossing at FF (-81.5 ps against 80). The top's registers wait for the lanes'.
 - `make handoff` on L15 and T16 writes every view; its view check fails on the lane's
   clock-to-output arcs (284 arc edges at SS, largest -27.8 ps on `lane_symbol_num[1]`; 271 at TT,
-  -17.5 ps): OpenSTA's model writer times outputs with no external load and adds the driver's
+  -17.5 ps; 162 at FF, -12.0 ps): OpenSTA's model writer times outputs with no external load and adds the driver's
   delay from no load to the table's load (cause in `doc/integration.rst`).
 - Not run: `make signoff` end to end from a clean checkout, and the release run.
 
