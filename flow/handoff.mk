@@ -60,7 +60,7 @@ $(HANDOFF)/cpd_lane_pg.v: $(HANDOFF)/cpd_lane.v
 # abstract, the netlists and the layout without the lanes
 define handoff_top_rules
 $(HANDOFF)/mccall_cpd_$(1).lib: $(call handoff_input,$(BUILD)/mccall_cpd/8_final.odb $(LANE_VIEWS)) \
-		$(SDC_mccall_cpd) flow/scripts/handoff.tcl flow/scripts/extract.tcl flow/scripts/gds.py
+		$(SDC_mccall_cpd) flow/scripts/handoff.tcl flow/scripts/extract.tcl flow/scripts/view_limits.tcl flow/scripts/gds.py
 	$(call handoff_session,mccall_cpd,$(1))
 
 $(HANDOFF)/mccall_cpd_$(1).spef: $(HANDOFF)/mccall_cpd_$(1).lib

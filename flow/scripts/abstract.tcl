@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/scripts/kit.tcl
 source $flow_dir/scripts/extract.tcl
+source $flow_dir/scripts/view_limits.tcl
 source $flow_dir/$::env(LEVEL)/config.tcl
 set build_dir $::env(BUILD_DIR)
 set corner $::env(VIEW_CORNER)
@@ -44,8 +45,12 @@ puts "views: wrote $views_dir/${design}_${corner}_latency.txt"
 
 # Leave the source latency out, because the top times its own tree to the clock pin
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
-puts "views: wrote $views_dir/${design}_$corner.lib"
+set lib_file $views_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $lib_file
+puts "views: wrote $lib_file"
+
+# Hold the level above to the input slew for which the view is valid
+limit_view_inputs $lib_file {clk_fast}
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
     puts "views: wrote $views_dir/$design.lef"

@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/scripts/kit.tcl
 source $flow_dir/scripts/extract.tcl
+source $flow_dir/scripts/view_limits.tcl
 source $flow_dir/$::env(LEVEL)/config.tcl
 set build_dir $::env(BUILD_DIR)
 set corner $::env(VIEW_CORNER)
@@ -69,6 +70,7 @@ puts "handoff: wrote $spef_file"
 # Write the timing model and, once, the abstract
 write_timing_model -library_name ${design}_$corner -cell_name $design $handoff_dir/${design}_$corner.lib
 puts "handoff: wrote $handoff_dir/${design}_$corner.lib"
+limit_view_inputs $handoff_dir/${design}_$corner.lib [lmap clock [all_clocks] {get_full_name $clock}]
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
     puts "handoff: wrote $handoff_dir/$design.lef"
