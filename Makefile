@@ -160,12 +160,14 @@ ci-flow: lane-place
 
 # Every level to GDS, then the sign-off command and the project's own checks on each
 SIGNOFF ?= signoff
+# Flags for each sign-off run, for example SIGNOFF_FLAGS="-j 14 --record" to renew runs/signoff.csv
+SIGNOFF_FLAGS ?=
 FINALS := $(BUILD)/cpd_lane/8_final.odb $(BUILD)/mccall_cpd/8_final.odb
 signoff: $(FINALS) $(LANE_VIEWS)
 	@status=0; \
 	for level in cpd_lane mccall_cpd; do \
 		echo "make: signoff $$level"; \
-		$(SIGNOFF) run signoff/$$level.toml || status=1; \
+		$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/$$level.toml || status=1; \
 		CHECK_DB=$(BUILD)/$$level/8_final.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl || status=1; \
 		$(PYTHON) scripts/check_scan.py $(BUILD)/$$level/8_final.odb --lane $(BUILD)/cpd_lane/8_final.odb \
 			--work $(BUILD)/checks/scan_$$level || status=1; \

@@ -359,6 +359,16 @@ every arc. The lane's SDC leaves the driver out in its view form. The top's SDC 
 so its session reads the SDC with ``set_driving_cell`` turned off. Every arc is referred to the
 ``clk_fast`` pin and includes the clock tree behind it, for the divided clocks through the divider.
 
+Every data input of both models carries a ``max_transition`` of 150 ps, added after the model is
+written (``flow/scripts/view_limits.tcl``). The model's setup and hold checks at an input are
+scalars, taken with an ideal edge at the port, so they hold only for inputs that arrive sharp.
+Without a limit the model's default of 4 ns let the top's repair leave the lanes' inputs at any
+slew: with the views of run L15, run T16 left 237 lane inputs over 150 ps and 175 over 320 ps
+(``u_lane7/cfg_wdata[0]`` at 916 ps with sign-off run S16's SS parasitics), and flat timing read
+-158.1 ps there where the views met. Bring every input within the limit; a timer's slew check
+reads it from the Liberty pin (the same T16 netlist and parasitics with the limited views give
+237 slew violations in OpenSTA).
+
 The models carry no on-chip variation. ``write_timing_model`` leaves the SDC's 5% derates out of
 the arcs. At the level above, the derate of the cell delays reaches the models' clock-to-output
 arcs but not their setup and hold arcs, so those are optimistic by 5% of the data delay plus the
