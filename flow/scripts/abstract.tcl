@@ -26,6 +26,7 @@ if {$staged && $stage_number >= 5} {
     set ::clock_tree_built 1
 }
 read_sdc $::env(SDC_FILE)
+set_view_input_slews
 source $kit_dir/setRC.tcl
 
 # Take parasitics from the layout as far as it goes

@@ -60,6 +60,7 @@ read_sdc $::env(SDC_FILE)
 rename ::set_driving_cell ""
 rename ::handoff_kept_driving_cell ::set_driving_cell
 puts "handoff: read $::env(SDC_FILE) without driving cells"
+set_view_input_slews
 source $kit_dir/setRC.tcl
 
 # Extract the routed wires and write them as this corner's parasitics
