@@ -324,3 +324,13 @@ cause found, the change, and the run or test that shows the result.
        fan-out reaches no register of the tap; the detailed placer is set up first (an insertion
        stopped on signal 8 without it).
      - Runs T15 and T16: no path from ``frame_sync_q`` among the routed misses.
+   * - The lane's timing views gave their inputs the model's default slew limit of 4 ns and
+       scalar checks taken with an ideal edge, so the top's repair left 175 lane inputs over
+       320 ps (T16, ``u_lane7/cfg_wdata[0]`` at 916 ps) and flat timing read -158.1 ps where
+       sign-off, on the views, met the paths.
+     - ``flow/scripts/view_limits.tcl`` gives every data input of a view a 150 ps limit; after
+       the release, the view sessions also time the inputs with a 150 ps edge for setup and an
+       ideal one for hold.
+     - Release run T18 (sign-off S18): electrical passes with the limit, flat timing -34.6 ps on
+       6 endpoints (miss). Trial T19 on the timed views: flat timing passes every session, not
+       signed off whole.

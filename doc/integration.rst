@@ -20,11 +20,11 @@ send one every frame.
 
 The clock tree is built to the insertion delays that the specification gives from the macro's
 ``clk_fast`` pin (600 ps for ``clk_fast`` and 715 ps for the divided clocks). Balance your own
-``clk_fast`` tree to the macro's pin with that latency in mind. The routed macro of run T16
-meets the divided target (the top's ``clk_div2`` registers 697.9 ps and the lanes' divided
-registers 657.7 to 702.0 ps after the pin at SS) and misses the ``clk_fast`` one: its latest
-``clk_fast`` register sits 668.9 ps after the pin at SS and 440.5 ps at FF (own clock check with
-sign-off run S15's parasitics), because the lanes' registers sit about 350 ps behind their own
+``clk_fast`` tree to the macro's pin with that latency in mind. The routed macro of release run
+T18 meets the divided target (the top's ``clk_div2`` registers 701.7 ps and the lanes' divided
+registers 658.7 to 703.0 ps after the pin at SS) and misses the ``clk_fast`` one: its latest
+``clk_fast`` register sits 671.9 ps after the pin at SS and 443.2 ps at FF (own clock check with
+sign-off run S18's parasitics), because the lanes' registers sit about 350 ps behind their own
 pins and the trunk takes about 220 ps to reach them. The hand-off Liberty carries the latency in
 its arcs; the open items in the README say what changes.
 
@@ -38,8 +38,9 @@ within each lane (limit 80 ps) and from each lane to the top and back (limit 100
 and ``shift`` at SS and FF. The difference is the capture register's clock arrival less the launch
 register's. In ``shift`` every register is on ``clk_fast``, and the pairs keep their functional
 clocks. The table gives, for each kind of pair, the worst of the eight lanes with the number of
-register pairs in each lane. Run T16 and lane run L15, with the parasitics of sign-off runs S16 and
-S14; the table is written by ``scripts/crossing_table.py`` from the check's log:
+register pairs in each lane. Release run T18 and lane run L16, with the parasitics of sign-off
+runs S18 and S17; the table is written by ``scripts/crossing_table.py`` from the check's lines in
+the log of ``make signoff``:
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +72,7 @@ S14; the table is written by ``scripts/crossing_table.py`` from the check's log:
      - 441 a lane
      - +31.1
      - 80
-     - ``u_lane0/u_cancel_buffer/estimate_q[8]`` to ``u_lane0/u_canceller/in_q_q[8]``
+     - ``u_lane2/u_cancel_buffer/estimate_q[8]`` to ``u_lane2/u_canceller/in_q_q[8]``
    * - func FF
      - in a lane
      - ``clk_fast`` to ``clk_div4``
@@ -83,23 +84,23 @@ S14; the table is written by ``scripts/crossing_table.py`` from the check's log:
      - lane to top
      - ``clk_div2`` to ``clk_div2``
      - 141 a lane
-     - -58.5
+     - -57.6
      - 100
-     - ``u_lane2/u_lane_tx/lane_symbol_done`` to ``u_bank2/done_q``
+     - ``u_lane7/u_lane_tx/lane_symbol_done`` to ``u_bank7/done_q``
    * - func FF
      - lane to top
      - ``clk_fast`` to ``clk_fast``
      - 2 a lane
-     - -34.7
+     - -30.3
      - 100
-     - ``u_lane3/u_clocks/phase_q[0]`` to ``u_clocks/lane_phase_q[6]``
+     - ``u_lane5/u_clocks/phase_q[1]`` to ``u_clocks/lane_phase_q[11]``
    * - func FF
      - top to lane
      - ``clk_fast`` to ``clk_fast``
      - 39 a lane
-     - +46.0
+     - +46.2
      - 100
-     - ``u_cfg/bus_wdata_q[3]`` to ``u_lane3/u_cfg/port_wdata_q[3]``
+     - ``u_cfg/bus_wdata_q[3]`` to ``u_lane5/u_cfg/port_wdata_q[3]``
    * - func SS
      - in a lane
      - ``clk_div4`` to ``clk_div2``
@@ -118,35 +119,35 @@ S14; the table is written by ``scripts/crossing_table.py`` from the check's log:
      - in a lane
      - ``clk_fast`` to ``clk_div2``
      - 441 a lane
-     - +68.5
+     - +68.4
      - 80
-     - ``u_lane3/u_cancel_buffer/estimate_q[8]`` to ``u_lane3/u_canceller/in_q_q[8]``
+     - ``u_lane0/u_cancel_buffer/estimate_q[8]`` to ``u_lane0/u_canceller/in_q_q[8]``
    * - func SS
      - in a lane
      - ``clk_fast`` to ``clk_div4``
      - 3 a lane
-     - +31.3
+     - +31.2
      - 80
-     - ``u_lane2/u_clocks/div4_rst_launch_q`` to ``u_lane2/u_clocks/div4_rst_capture_q``
+     - ``u_lane0/u_clocks/div4_rst_launch_q`` to ``u_lane0/u_clocks/div4_rst_capture_q``
    * - func SS
      - lane to top
      - ``clk_div2`` to ``clk_div2``
      - 141 a lane
-     - -75.7
+     - -72.3
      - 100
      - ``u_lane2/u_lane_tx/lane_symbol_done`` to ``u_bank2/done_q``
    * - func SS
      - lane to top
      - ``clk_fast`` to ``clk_fast``
      - 2 a lane
-     - +40.3
+     - +47.9
      - 100
      - ``u_lane4/u_clocks/phase_q[0]`` to ``u_clocks/lane_phase_q[8]``
    * - func SS
      - top to lane
      - ``clk_fast`` to ``clk_fast``
      - 39 a lane
-     - -35.0
+     - -37.1
      - 100
      - ``u_cfg/bus_wdata_q[27]`` to ``u_lane0/u_cfg/port_wdata_q[27]``
    * - shift FF
@@ -162,12 +163,12 @@ S14; the table is written by ``scripts/crossing_table.py`` from the check's log:
      - 109 a lane
      - -48.6
      - 80
-     - ``u_lane1/u_west_rx/beat_data_n[34]`` to ``u_lane1/u_serializer/data_q[34]``
+     - ``u_lane4/u_west_rx/beat_data_n[34]`` to ``u_lane4/u_serializer/data_q[34]``
    * - shift FF
      - in a lane
      - ``clk_fast`` to ``clk_div2``
      - 441 a lane
-     - -30.5
+     - -30.6
      - 80
      - ``u_lane0/u_clocks/div2_rst_launch_q`` to ``u_lane0/u_clocks/div2_rst_capture_q``
    * - shift FF
@@ -181,30 +182,30 @@ S14; the table is written by ``scripts/crossing_table.py`` from the check's log:
      - lane to top
      - ``clk_div2`` to ``clk_div2``
      - 141 a lane
-     - -61.1
+     - -59.2
      - 100
-     - ``u_lane2/u_lane_tx/lane_symbol_done`` to ``u_bank2/done_q``
+     - ``u_lane7/u_lane_tx/lane_symbol_done`` to ``u_bank7/done_q``
    * - shift FF
      - lane to top
      - ``clk_fast`` to ``clk_fast``
      - 2 a lane
-     - -34.7
+     - -30.3
      - 100
-     - ``u_lane3/u_clocks/phase_q[0]`` to ``u_clocks/lane_phase_q[6]``
+     - ``u_lane5/u_clocks/phase_q[1]`` to ``u_clocks/lane_phase_q[11]``
    * - shift FF
      - top to lane
      - ``clk_fast`` to ``clk_fast``
      - 39 a lane
-     - +46.0
+     - +46.2
      - 100
-     - ``u_cfg/bus_wdata_q[3]`` to ``u_lane3/u_cfg/port_wdata_q[3]``
+     - ``u_cfg/bus_wdata_q[3]`` to ``u_lane5/u_cfg/port_wdata_q[3]``
    * - shift SS
      - in a lane
      - ``clk_div4`` to ``clk_div2``
      - 5 a lane
-     - +29.1
+     - +29.0
      - 80
-     - ``u_lane2/u_west_rx/start_count_q[0]`` to ``u_lane2/u_lane_tx/start_capture_q[0]``
+     - ``u_lane0/u_west_rx/start_count_q[0]`` to ``u_lane0/u_lane_tx/start_capture_q[0]``
    * - shift SS
      - in a lane
      - ``clk_div4`` to ``clk_fast``
@@ -216,9 +217,9 @@ S14; the table is written by ``scripts/crossing_table.py`` from the check's log:
      - in a lane
      - ``clk_fast`` to ``clk_div2``
      - 441 a lane
-     - +66.6
+     - +66.5
      - 80
-     - ``u_lane4/u_cancel_buffer/estimate_q[8]`` to ``u_lane4/u_canceller/in_q_q[8]``
+     - ``u_lane0/u_cancel_buffer/estimate_q[8]`` to ``u_lane0/u_canceller/in_q_q[8]``
    * - shift SS
      - in a lane
      - ``clk_fast`` to ``clk_div4``
@@ -230,21 +231,21 @@ S14; the table is written by ``scripts/crossing_table.py`` from the check's log:
      - lane to top
      - ``clk_div2`` to ``clk_div2``
      - 141 a lane
-     - -80.1
+     - -74.7
      - 100
      - ``u_lane2/u_lane_tx/lane_symbol_done`` to ``u_bank2/done_q``
    * - shift SS
      - lane to top
      - ``clk_fast`` to ``clk_fast``
      - 2 a lane
-     - +40.3
+     - +47.9
      - 100
      - ``u_lane4/u_clocks/phase_q[0]`` to ``u_clocks/lane_phase_q[8]``
    * - shift SS
      - top to lane
      - ``clk_fast`` to ``clk_fast``
      - 39 a lane
-     - -35.0
+     - -37.1
      - 100
      - ``u_cfg/bus_wdata_q[27]`` to ``u_lane0/u_cfg/port_wdata_q[27]``
 
@@ -367,7 +368,12 @@ slew: with the views of run L15, run T16 left 237 lane inputs over 150 ps and 17
 (``u_lane7/cfg_wdata[0]`` at 916 ps with sign-off run S16's SS parasitics), and flat timing read
 -158.1 ps there where the views met. Bring every input within the limit; a timer's slew check
 reads it from the Liberty pin (the same T16 netlist and parasitics with the limited views give
-237 slew violations in OpenSTA).
+237 slew violations in OpenSTA). In release 1.0 the models' checks are taken with an ideal
+edge, and a 150 ps edge makes the data later inside the lane, so the setup arcs are optimistic
+for a slow edge: flat timing of release run T18 reads -34.6 ps on 6 cfg inputs where sign-off met
+them. The commit after the release writes the setup checks with a 150 ps edge at every data input
+and the hold checks with an ideal one, so that a model holds for any edge within its limit (trial
+run T19: flat timing passes).
 
 The models carry no on-chip variation. ``write_timing_model`` leaves the SDC's 5% derates out of
 the arcs. At the level above, the derate of the cell delays reaches the models' clock-to-output
@@ -489,6 +495,11 @@ the table above was written):
 
 Every failure is on an output arc; the check compared 874 arc edges at each corner. The clock-to-output arcs still fail at every corner and ``make handoff``
 fails with them. ``scan_out[0]`` now reaches its pin through the chain-end buffer of this pass.
+
+On the release's views (lane run L16, ``make handoff`` in the release run), the check reads
+size and pins matching, every setup and hold arc within tolerance, and 284, 271 and 162 output
+arc edges outside at SS, TT and FF (largest -27.78, -17.46 and -11.96 ps, all on
+``lane_symbol_num[1]`` rise), as on L15.
 
 Cause of the output-arc differences
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -528,3 +528,63 @@ figure. Records of the runs that decided something are beside this table.
      - 30 checks pass
      - 3,509.7
      - L14_T15_fifth_pass
+   * - T17
+     - mccall_cpd
+     - GDS on L15's views with the 150 ps input slew limit (trial, worktree)
+     - +6.2 (change stage's round 3)
+     - -
+     - +4.8 (FF, change stage)
+     - 0
+     - 0 router violations
+     - 3,557.9 (trial sign-off)
+     - L16_T18_release
+   * - L16
+     - cpd_lane
+     - GDS, release run from a clean clone (L15 again, the same views)
+     - +22.7 (change stage's round 1)
+     - -
+     - +4.2 (FF, change stage)
+     - 0
+     - 0 router violations
+     - 7,860.3 (sign-off)
+     - L16_T18_release
+   * - T18
+     - mccall_cpd
+     - GDS on L16's views with the slew limit, release run
+     - +6.3 (change stage's round 3)
+     - -
+     - +4.8 (FF, change stage)
+     - 0
+     - 0 router violations
+     - 3,557.9 (sign-off, outside the lanes)
+     - L16_T18_release
+   * - S17
+     - cpd_lane
+     - sign-off of L16, whole, --record: SIGNOFF PASS
+     - +22.7 (setup/func/SS)
+     - -
+     - +4.2 (hold/func/FF)
+     - -
+     - 27 checks pass
+     - 7,860.3
+     - L16_T18_release
+   * - S18
+     - mccall_cpd
+     - sign-off of T18, whole, --record: SIGNOFF PASS
+     - +6.3 (setup/func/SS)
+     - -
+     - +4.8 (hold/func/FF)
+     - -
+     - 30 checks pass
+     - 3,557.9
+     - L16_T18_release
+   * - T19
+     - mccall_cpd
+     - GDS on views timed with a 150 ps edge for setup (trial after the release, worktree)
+     - +2.9 (sign-off slack check)
+     - -
+     - +5.2 (FF, sign-off slack check)
+     - 0
+     - DRC not run
+     - -
+     - L16_T18_release

@@ -6,58 +6,62 @@ estimates for 16 radio units, and the top (`mccall_cpd`) stores them in 16 SRAMs
 them to the calibration solver on AXI4-Stream. It is implemented in ASAP7 at 1228.8 MHz with
 the project's own Yosys and OpenROAD Tcl flow, driven by make.
 
-![Routed top, run T16](doc/images/mccall_cpd.png)
+![Routed top, run T18](doc/images/mccall_cpd.png)
 
-The picture is the routed top of run T16 from its GDS: the eight lanes stacked in the west
+The picture is the routed top of run T18 (the release run) from its GDS: the eight lanes stacked in the west
 column behind the port-buffer strip, the SRAM pairs and their channels east of them, under the
-M7 grid. Below it is the routed lane of run L15 (M4 to M6). Both are drawn by
+M7 grid. Below it is the routed lane of run L15 (M4 to M6), whose layout the release run's L16
+built again with the same views. Both are drawn by
 `scripts/layout_picture.py`.
 
 ![Routed lane, run L15](doc/images/cpd_lane.png)
 
-**Status: both levels are signed off.** Whole sign-off runs from this checkout say SIGNOFF PASS
-at both levels: S14 for the lane (run L15, 27 checks) and S16 for the top (run T16, built on
-L15's views, 30 checks). The project's own checks still miss the flat timing of the cfg bus at SS,
-the clock skew per domain and the top's `clk_fast` insertion (open items below, with their
-figures in `signoff/pending`). The release run from a clean checkout has not been made, so no
-commit is named release 1.0 yet.
+**Status: both levels are signed off, and commit `d08f168` is release 1.0.** The release run
+(record `runs/L16_T18_release.rst`) built both levels from a clean clone with `make signoff`, and
+its sign-off runs say SIGNOFF PASS at both levels: S17 for the lane (run L16, 27 checks) and S18
+for the top (run T18, built on L16's views, 30 checks). The project's own checks still miss the
+flat timing of the cfg bus at SS by 34.6 ps, the clock skew per domain and the top's `clk_fast`
+insertion (open items below, with their figures in `signoff/pending`). The commit after the
+release times the lane's views with a 150 ps input edge for setup; a trial top on those views
+(run T19) passes flat timing in every session, but it has not been signed off whole, so a build
+of the current commit is not the release.
 
 ## Targets and results
 
 Figures name the run that made them (`runs/index.rst`). Sign-off figures come from the sign-off
 command on the final GDS and its own extraction; "own check" figures from the project's scripts
-on the final databases with sign-off's parasitics (runs S14 and S15 or S16 unless named).
+on the final databases with sign-off's parasitics (the release run: S17 and S18 unless named).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, lane, every mode and corner | 0 ps | +22.7 ps (func SS, `lane_phase[0]`) | S14 |
-| Hold, lane | 0 ps | +4.2 ps (FF; +12.4 ps at SS) | S14 |
-| Setup, top | 0 ps | +3.8 ps (func SS, the cfg bus into `u_lane7/cfg_wdata[25]`) | S16 |
-| Hold, top | 0 ps | +4.6 ps (FF) | S16 |
-| Port registers against the mean arrival | 40.7 ps | lane passes at every corner (`clk_fast` 10.3 ps at SS); top passes | S14, S16 |
-| Clock-pin slew at TT | 60 ps | lane 59.45 ps, top 45.9 ps (pass) | S14, S16 |
-| Symbol time (bench) | 24,576 `clk_fast` cycles | 24,576 | S14, S16 bench |
+| Setup, lane, every mode and corner | 0 ps | +22.7 ps (func SS, `lane_phase[0]`) | S17 |
+| Hold, lane | 0 ps | +4.2 ps (FF; +12.4 ps at SS) | S17 |
+| Setup, top | 0 ps | +6.3 ps (func SS) | S18 |
+| Hold, top | 0 ps | +4.8 ps (FF) | S18 |
+| Port registers against the mean arrival | 40.7 ps | lane passes at every corner (`clk_fast` 10.3 ps at SS); top passes | S17, S18 |
+| Clock-pin slew at TT | 60 ps | lane 59.45 ps, top 44.5 ps (pass) | S17, S18 |
+| Symbol time (bench) | 24,576 `clk_fast` cycles | 24,576 | S17, S18 bench |
 | Latency, last pilot in to first east beat | 120 cycles, the same every symbol | 101 on every checked symbol (19 symbols over 7 traffic runs) | top bench |
-| Power, static IR drop | 1.5% per level | lane 24.07 mW, IR 0.31%; top 274.47 mW, IR 0.82% | S14, S16 |
-| Equivalence, RTL comparison, gate-level runs | pass | pass at both levels, final netlists included | S14, S16 |
-| DRC, LVS, routing | clean | pass at both levels | S14, S16 |
-| Electrical | clean | pass at both levels (every port buffered) | S14, S16 |
-| SLVT share | 28% | lane (L15) and top (T16) 0.0% | own check |
-| Lane utilization | 58% | 57.6% final | own check, L15 |
-| Top utilization | 52% +- 2% | 51.3% final | own check, T16 |
-| `clk_fast` insertion | 600 ps from the top's pin | lane 468.4 ps from its own pin at SS (L15); top 668.9 ps at SS (miss), 440.5 ps at FF (T16) | own check |
-| Divided clock insertion | 715 ps | at SS from the top's pin (T16): top's `clk_div2` 697.9 ps; lanes' `clk_div2` 699.9 to 702.0 ps, `clk_div4` 657.7 to 659.8 ps | own check |
-| Skew per domain | 100 ps | lane (L15) `clk_fast` 106.3 ps func SS and 132.8 ps shift SS (miss), FF passes; top (T16) `clk_fast` 471.4 ps over every sink with the divider tap's registers, `clk_div2` 205.0 ps (miss) | own check |
-| Crossing arrival difference in a lane | 80 ps | flat over all eight lanes (T16 with L15's lanes): `clk_fast` to `clk_div2` 68.5 ps func SS and 66.6 ps shift SS, 441 pairs a lane; every pair passes at both corners | own check |
-| Crossing arrival difference lane to top | 100 ps | pass: lane to top -80.1 ps shift SS, top to lane +46.0 ps FF (table in `doc/integration.rst`) | own check |
-| Scan shift, final databases | every chain | lane 4 chains pass (L15); top 36 chains pass (T16 with L15's lanes) | own check |
-| Flat timing | 0 ps | T16 with L15's lanes: func SS `clk_fast` setup -158.1 ps (87 endpoints, the cfg bus into the lanes, miss); func FF passes; shift passes at SS and FF | own check |
-| Cells at synthesis | 52,000 lane, 24,000 top (planned) | 41,866 lane, 17,857 top | S14, S16 |
-| Coverage, lines / branches | 90% / 90% | lane 99.5% / 98.5%, top 99.5% / 99.5% | S14, S16 |
-| Mutants caught | 26 of 30, 14 of 20 in control | pass at both levels (all mutants, 75% and 90% of control mutants) | S14, S16 |
+| Power, static IR drop | 1.5% per level | lane 24.07 mW, IR 0.31%; top 274.47 mW, IR 0.82% | S17, S18 |
+| Equivalence, RTL comparison, gate-level runs | pass | pass at both levels, final netlists included | S17, S18 |
+| DRC, LVS, routing | clean | pass at both levels | S17, S18 |
+| Electrical | clean | pass at both levels (every port buffered; the lanes' inputs within their views' 150 ps) | S17, S18 |
+| SLVT share | 28% | lane (L16) and top (T18) 0.0% | own check |
+| Lane utilization | 58% | 57.6% final | own check, L16 |
+| Top utilization | 52% +- 2% | 51.4% final | own check, T18 |
+| `clk_fast` insertion | 600 ps from the top's pin | lane 468.4 ps from its own pin at SS (L16); top 671.9 ps at SS (miss, T18) | own check |
+| Divided clock insertion | 715 ps | at SS from the top's pin (T18): top's `clk_div2` 701.7 ps; lanes' divided registers 658.7 to 703.0 ps | own check |
+| Skew per domain | 100 ps | lane (L16) `clk_fast` 106.3 ps func SS and 132.8 ps shift SS (miss), FF passes; top (T18) `clk_fast` 472.1 ps over every sink with the divider tap's registers, `clk_div2` 204.5 ps (miss) | own check |
+| Crossing arrival difference in a lane | 80 ps | flat over all eight lanes (T18 with L16's lanes): `clk_fast` to `clk_div2` 68.4 ps func SS and 66.5 ps shift SS, 441 pairs a lane; every pair passes at both corners | own check |
+| Crossing arrival difference lane to top | 100 ps | pass: lane to top -74.7 ps shift SS, top to lane +46.2 ps func FF (table in `doc/integration.rst`) | own check |
+| Scan shift, final databases | every chain | lane 4 chains pass (L16); top 36 chains pass (T18 with L16's lanes) | own check |
+| Flat timing | 0 ps | T18 with L16's lanes: func SS `clk_fast` setup -34.6 ps (6 endpoints, the cfg bus into lanes 6 and 7, miss; T16: -158.1 ps on 87); func FF and shift pass. Trial T19 (views timed with a 150 ps edge, after the release): every session passes, func SS +0.6 ps | own check |
+| Cells at synthesis | 52,000 lane, 24,000 top (planned) | 41,866 lane, 17,857 top | S17, S18 |
+| Coverage, lines / branches | 90% / 90% | lane 99.5% / 98.5%, top 99.5% / 99.5% | S17, S18 |
+| Mutants caught | 26 of 30, 14 of 20 in control | pass at both levels (all mutants, 75% and 90% of control mutants) | S17, S18 |
 
-Measured outlines (runs L15 and T16): lane die 337.608 x 42.000 um (14,180 um2, goal 14,200), core
-336.528 x 40.770 um, 7,860.3 um2 of cells at sign-off (S14); top die 470.016 x 358.560 um (168,529 um2,
+Measured outlines (runs L16 and T18): lane die 337.608 x 42.000 um (14,180 um2, goal 14,200), core
+336.528 x 40.770 um, 7,860.3 um2 of cells at sign-off (S17); top die 470.016 x 358.560 um (168,529 um2,
 goal 169,500), core 465.696 x 354.240 um.
 
 ## RTL freeze
@@ -87,7 +91,7 @@ pin's own net (`flow/scripts/tap_crossings.tcl`), the change stage's retry on RS
 flat check's shift-mode clock-gate enables, and the cause of the view check's output-arc
 differences (`doc/integration.rst`).
 
-This pass (record `runs/L14_T15_fifth_pass.rst`):
+The fifth pass (record `runs/L14_T15_fifth_pass.rst`):
 
 - Port budgets count from the register nearest the mean arrival on the session's own wires:
   every session after the tree reads the constraints again once its wires are estimated or
@@ -105,23 +109,40 @@ This pass (record `runs/L14_T15_fifth_pass.rst`):
 - `scripts/crossing_table.py` writes the crossing table of `doc/integration.rst` from the
   crossing check's log.
 
+The release pass (record `runs/L16_T18_release.rst`):
+
+- The lane's timing views gave their inputs no slew limit (the model's default of 4 ns), and
+  their checks at the inputs are scalars taken with an ideal edge. T16 left 175 lane inputs over
+  320 ps (`u_lane7/cfg_wdata[0]` at 916 ps), which is where flat timing read -158.1 ps.
+  `flow/scripts/view_limits.tcl` now gives every data input of a view a 150 ps limit, and the
+  top's repair meets it (T18: electrical passes with the limit, and flat timing -34.6 ps on 6
+  endpoints). An earlier trial of a 150 ps limit on every net of the top, set in its SDCs, had
+  made placement insert 6,354 buffers and fail detailed placement.
+- The release run: `make signoff` from a clean clone, with `SIGNOFF_FLAGS="-j 14 --record"`
+  (runs L16, T18, S17 and S18). Its lane is L15 again, byte for byte in its views.
+- After the release, the views time each data input with a 150 ps edge for setup and an ideal
+  edge for hold, so that the model holds for any edge within the limit. Trial T19 on such views
+  passes flat timing in every session (func SS +0.6 ps) and sign-off's slack, electrical and
+  clock checks (setup +2.9 ps, hold +5.2 ps). T19 was not signed off whole.
+
 Open, each with its figure in `signoff/pending`:
 
-- Flat timing (T16 with L15's lanes, func SS): `clk_fast` setup -158.1 ps on 87 endpoints, from
-  the top's cfg bus into the lanes' cfg port registers. One BUFx24 drives each bus bit to all
-  eight lanes (141.9 fF), and the farthest lane's port buffer takes 527.1 ps at SS in flat timing,
-  more than the lane's view gives it. A 150 ps slew limit in the top's SDCs (an earlier trial)
-  made placement insert 6,354 buffers and detailed placement fail: the floorplan has no repeater
-  rows along the lanes' west pins. func FF and shift pass.
-- Clock targets of the own check: lane (L15) `clk_fast` skew 106.3 ps at SS in func and 132.8 ps
-  in shift; top (T16) `clk_fast` insertion 668.9 ps at SS against 600, its `clk_fast` skew over
-  every sink (471.4 ps) and `clk_div2` skew (205.0 ps), and the shift-mode `clk_div2` to
-  `clk_fast` crossing at FF (-81.5 ps against 80). The top's registers wait for the lanes'.
-- `make handoff` on L15 and T16 writes every view; its view check fails on the lane's
-  clock-to-output arcs (284 arc edges at SS, largest -27.8 ps on `lane_symbol_num[1]`; 271 at TT,
-  -17.5 ps; 162 at FF, -12.0 ps): OpenSTA's model writer times outputs with no external load and adds the driver's
-  delay from no load to the table's load (cause in `doc/integration.rst`).
-- Not run: `make signoff` end to end from a clean checkout, and the release run.
+- Flat timing of release T18 with L16's lanes, func SS: `clk_fast` setup -34.6 ps on 6
+  endpoints, the cfg bus into the cfg port registers of lanes 6 and 7. The views' setup arcs are
+  taken with an ideal edge and without the 5% derates. The change after the release (T19) closes
+  it, but that top is not yet signed off whole.
+- Clock targets of the own check, each missed by three different tree builds (lane runs L11,
+  L13 and L15; top runs T12, T16 and T18), so they stay open under that rule: lane (L16) `clk_fast`
+  skew 106.3 ps at SS in func and 132.8 ps in shift (L11: 121.7 ps, L13: 125.3 ps); top (T18)
+  `clk_fast` insertion 671.9 ps at SS against 600, its `clk_fast` skew over every sink (472.1 ps)
+  and `clk_div2` skew (204.5 ps), and the `clk_div2` to `clk_fast` crossing at FF (-84.3 ps func,
+  -81.7 ps shift, against 80). The top's registers wait for the lanes'.
+- `make handoff` on the release (L16 and T18) writes every view; its view check fails on the
+  lane's clock-to-output arcs as on L15 (284 arc edges at SS, largest -27.78 ps on
+  `lane_symbol_num[1]`; 271 at TT, -17.46 ps; 162 at FF, -11.96 ps): OpenSTA's model writer times
+  outputs with no external load and adds the driver's delay from no load to the table's load
+  (cause in `doc/integration.rst`).
+- Not run: a whole sign-off of T19, and the sign-off command's `--release` bars.
 
 ## Documents
 
