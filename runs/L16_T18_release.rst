@@ -1,11 +1,12 @@
-L16, T17 and T18: slew limits on the lane's views, and the release run
-=====================================================================
+L16 to T19: slew limits on the lane's views, and the release run
+================================================================
 
 Run T16 on L15's views signed off (S16), but flat timing at func SS read -158.1 ps of
 ``clk_fast`` setup on 87 endpoints, all from the top's cfg bus into the lanes' cfg port
 registers. This pass found why the views met those paths, added a slew limit to every data input
 of the views, tried it on L15's views (run T17), and then made the release run from a clean
-checkout (lane run L16, top run T18, sign-off runs S17 and S18).
+checkout (lane run L16, top run T18, sign-off runs S17 and S18). A last trial (run T19) times the
+views' setup checks with an edge at the limit.
 
 Cause: the views' inputs had no slew limit
 ------------------------------------------
@@ -27,10 +28,10 @@ the bit to all eight lanes, and the far lane's pin sees 930 ps of slew after 310
 The lane's timing model gives each check at an input a scalar (``cfg_wdata[0]``: setup -182.1 ps
 rise, -166.2 ps fall at SS), written with an ideal edge at the port, and leaves the pins the
 library's ``default_max_transition`` of 4,000 ps. The top's repair therefore saw no slew
-violation at any lane input, and the sign-off command, which times the top on the views, met the
-path (+3.8 ps, the top's worst). With sign-off S16's SS parasitics, 237 of the 1,200 lane inputs
+violation at any lane input, and the sign-off command, which times the top on the views, met these
+paths (its worst path, the cfg bus into ``u_lane7/cfg_wdata[25]``, at +3.8 ps). With sign-off S16's SS parasitics, 237 of the 1,200 lane inputs
 of T16 stood over 150 ps and 175 over the kit's 320 ps, up to 1,285 ps (``u_lane0/scan_in[0]``);
-the top's own pins stood at 320 ps at most.
+the top's own cell inputs stood at 312.9 ps at most (rise).
 
 Fix: ``flow/scripts/view_limits.tcl`` adds ``max_transition : 150`` to every data input of a
 timing view after ``write_timing_model``: the lane's three view sessions and the top's hand-off

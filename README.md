@@ -24,7 +24,8 @@ flat timing of the cfg bus at SS by 34.6 ps, the clock skew per domain and the t
 insertion (open items below, with their figures in `signoff/pending`). The commit after the
 release times the lane's views with a 150 ps input edge for setup; a trial top on those views
 (run T19) passes flat timing in every session, but it has not been signed off whole, so a build
-of the current commit is not the release.
+of the current commit is not the release. `make ci` passed on a fresh clone of `d08f168` (5
+passed, 0 failed).
 
 ## Targets and results
 
