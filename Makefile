@@ -125,7 +125,7 @@ LANE_VIEW_SOURCE ?= 8_final
 define view_rules
 $(BUILD)/cpd_lane/views/$(1).sha256: $(BUILD)/cpd_lane/$(LANE_VIEW_SOURCE).odb FORCE
 	@mkdir -p $(BUILD)/cpd_lane/views
-	@$(STAMP) $$@ $$< $(SDC_cpd_lane) flow/scripts/abstract.tcl flow/scripts/extract.tcl flow/scripts/view_limits.tcl $(call level_settings,cpd_lane)
+	@$(STAMP) $$@ $$< $(SDC_cpd_lane) flow/scripts/abstract.tcl flow/scripts/extract.tcl flow/scripts/view_limits.tcl flow/scripts/view_outputs.tcl $(call level_settings,cpd_lane)
 
 $(BUILD)/cpd_lane/views/cpd_lane_$(1).lib: $(BUILD)/cpd_lane/views/$(1).sha256
 	$(call run_stage,cpd_lane,views_$(1),VIEW_CORNER=$(1) VIEW_SOURCE=$(LANE_VIEW_SOURCE) $(OPENROAD) -no_init -exit flow/scripts/abstract.tcl)

@@ -90,7 +90,7 @@ $(HANDOFF)/cpd_lane_budgets.csv: signoff/cpd_lane.toml
 # Check the lane's abstract and timing views against its own layout and timing at each corner
 define handoff_check_rules
 $(BUILD)/cpd_lane/handoff_check_$(1).ok: $(HANDOFF)/cpd_lane_$(1).lib $(HANDOFF)/cpd_lane_$(1).spef $(HANDOFF)/cpd_lane.lef \
-		scripts/check_views.tcl $(call handoff_input,$(BUILD)/cpd_lane/8_final.odb)
+		scripts/check_views.tcl flow/scripts/view_limits.tcl flow/scripts/view_outputs.tcl $(call handoff_input,$(BUILD)/cpd_lane/8_final.odb)
 	@echo "make: handoff check cpd_lane $(1) started"
 	@CHECK_DB=$(BUILD)/cpd_lane/8_final.odb CHECK_VIEWS=$(HANDOFF) CHECK_CORNER=$(1) CHECK_THREADS=$(HANDOFF_THREADS) \
 		$(OPENROAD) -no_init -exit scripts/check_views.tcl 2>&1 | tee $(BUILD)/cpd_lane/handoff_check_$(1).log \

@@ -3,6 +3,8 @@
 set repo_dir [file dirname [file dirname [file normalize [info script]]]]
 source $repo_dir/flow/scripts/kit.tcl
 source $repo_dir/flow/cpd_lane/config.tcl
+source $repo_dir/flow/scripts/view_limits.tcl
+source $repo_dir/flow/scripts/view_outputs.tcl
 set corner $::env(CHECK_CORNER)
 set views_dir $::env(CHECK_VIEWS)
 set lef_file $views_dir/$design.lef
@@ -235,7 +237,16 @@ read_sdc $repo_dir/constraints/cpd_lane_func.sdc
 # Take the derates off, because write_timing_model leaves them out of the model's arcs
 unset_timing_derate
 set output_load [sta::capacitance_sta_ui [sta::port_ext_pin_cap [lindex [all_outputs] 0] max]]
-puts "check_views: timed the lane at $corner with $spef_file, outputs at [format %.1f $output_load] fF"
+
+# Time the inputs as the view sessions do (an edge at the views' slew limit for setup, an ideal
+# one for hold), and put the outputs' load into the parasitics at each port's node, since OpenSTA
+# drops a port's set_load below the annotated net's capacitance
+set_view_input_slews
+set loaded_spef [file rootname $::env(CHECK_DB)]_check_views_$corner.spef
+write_output_spef [read_output_spef $spef_file] $loaded_spef $output_load
+read_spef $loaded_spef
+set_load 0 [all_outputs]
+puts "check_views: timed the lane at $corner with $spef_file, outputs at [format %.1f $output_load] fF at their ports' nodes"
 
 # Recompute each arc from the lane's own paths. A setup arc is the data delay less the capture clock
 # delay plus the setup time, a hold arc the clock delay less the data delay plus the hold time, and

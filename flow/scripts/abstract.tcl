@@ -4,6 +4,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/scripts/kit.tcl
 source $flow_dir/scripts/extract.tcl
 source $flow_dir/scripts/view_limits.tcl
+source $flow_dir/scripts/view_outputs.tcl
 source $flow_dir/$::env(LEVEL)/config.tcl
 set build_dir $::env(BUILD_DIR)
 set corner $::env(VIEW_CORNER)
@@ -52,6 +53,11 @@ puts "views: wrote $lib_file"
 
 # Hold the level above to the input slew for which the view is valid
 limit_view_inputs $lib_file {clk_fast}
+
+# Take the clock-to-output tables from the block's own timing, with its wires
+if {$source in {7_route 7_eco 8_final}} {
+    time_view_outputs $lib_file {clk_fast} $views_dir/${design}_$corner.spef [dict get {SS slow TT typical FF fast} $corner]
+}
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
     puts "views: wrote $views_dir/$design.lef"
