@@ -291,6 +291,28 @@ foreach clock $clock_names {
 }
 judge "clocks with no timed path" [llength $untimed] "0" [expr {[llength $untimed] == 0}]
 
+# Slew and capacitance at every cell pin of the flat netlist against the kit's limits. The top's own
+# sessions and sign-off read the lanes' views, whose output slew is the model's, so only this
+# session sees a top net's slew behind a lane output with the lane's own wire on it.
+foreach {kind count_command} {slew max_slew_violation_count capacitance max_capacitance_violation_count} {
+    set count [sta::$count_command]
+    judge "max $kind violations" $count "0" [expr {$count == 0}]
+}
+if {[sta::max_slew_violation_count] > 0} {
+    set listing /tmp/flat_slew_[pid]_$mode$corner.txt
+    report_check_types -max_slew -violators -digits 1 > $listing
+    set channel [open $listing]
+    set listed 0
+    foreach line [split [read $channel] "\n"] {
+        if {[string match *VIOLATED* $line] && $listed < 10} {
+            puts "$prefix: slew [string trim $line]"
+            incr listed
+        }
+    }
+    close $channel
+    file delete $listing
+}
+
 # West ports against every lane's clk_div4
 if {$mode eq "func"} {
     set west_ports [get_ports west_*]
