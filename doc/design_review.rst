@@ -332,5 +332,21 @@ cause found, the change, and the run or test that shows the result.
        the release, the view sessions also time the inputs with a 150 ps edge for setup and an
        ideal one for hold.
      - Release run T18 (sign-off S18): electrical passes with the limit, flat timing -34.6 ps on
-       6 endpoints (miss). Trial T19 on the timed views: flat timing passes every session, not
-       signed off whole.
+       6 endpoints (miss). Release 1.1's run T20 (sign-off S20) on the timed views: flat timing
+       meets every setup and hold path in all four sessions (func SS +0.6 ps).
+   * - The lanes' views took their clock-to-output tables from ``write_timing_model``, which
+       leaves the lane's own output wire out of the driver's load, and the view check timed the
+       lane's inputs with an ideal edge against setup checks written with a 150 ps edge:
+       ``make handoff`` of release 1.1 failed the check at every corner (574 mismatches at SS).
+     - ``flow/scripts/view_outputs.tcl`` writes each table from the lane's own timing, each load
+       in the parasitics at the port's node; the check times the inputs as the views are written.
+     - The check on L16's views written that way passes at SS, TT and FF (largest -0.21 ps), and
+       fails on release 1.0's views (574 mismatches at SS). No signed-off top is built on them.
+   * - Three lane outputs (``lane_symbol_num[1:0]``, ``lane_symbol_error``) leave their last
+       driver far inside the lane, and the writer's tables hid their slew from the top's flow and
+       from sign-off, which time the top on the views.
+     - Flat timing judges slew and capacitance at every cell pin; the remedy, the lane's output
+       buffers at their pins, is not built.
+     - Flat timing fails on both releases: T18 4 pins at func SS (up to 506.9 ps), T20 2 pins at
+       func SS and shift SS (up to 361.6 ps). Run T21 on the corrected views: the change stage
+       fails on 13 such pins.

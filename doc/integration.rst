@@ -20,11 +20,11 @@ send one every frame.
 
 The clock tree is built to the insertion delays that the specification gives from the macro's
 ``clk_fast`` pin (600 ps for ``clk_fast`` and 715 ps for the divided clocks). Balance your own
-``clk_fast`` tree to the macro's pin with that latency in mind. The routed macro of release run
-T18 meets the divided target (the top's ``clk_div2`` registers 701.7 ps and the lanes' divided
-registers 658.7 to 703.0 ps after the pin at SS) and misses the ``clk_fast`` one: its latest
-``clk_fast`` register sits 671.9 ps after the pin at SS and 443.2 ps at FF (own clock check with
-sign-off run S18's parasitics), because the lanes' registers sit about 350 ps behind their own
+``clk_fast`` tree to the macro's pin with that latency in mind. The routed macro of release 1.1's
+run T20 meets the divided target (the top's ``clk_div2`` registers 699.3 ps and the lanes' divided
+registers 659.6 to 703.7 ps after the pin at SS) and misses the ``clk_fast`` one: its latest
+``clk_fast`` register sits 670.6 ps after the pin at SS and 442.5 ps at FF (own clock check with
+sign-off run S20's parasitics), because the lanes' registers sit about 350 ps behind their own
 pins and the trunk takes about 220 ps to reach them. The hand-off Liberty carries the latency in
 its arcs; the open items in the README say what changes.
 
@@ -38,8 +38,8 @@ within each lane (limit 80 ps) and from each lane to the top and back (limit 100
 and ``shift`` at SS and FF. The difference is the capture register's clock arrival less the launch
 register's. In ``shift`` every register is on ``clk_fast``, and the pairs keep their functional
 clocks. The table gives, for each kind of pair, the worst of the eight lanes with the number of
-register pairs in each lane. Release run T18 and lane run L16, with the parasitics of sign-off
-runs S18 and S17; the table is written by ``scripts/crossing_table.py`` from the check's lines in
+register pairs in each lane. Release 1.1's run T20 and lane run L16, with the parasitics of
+sign-off runs S20 and S19; the table is written by ``scripts/crossing_table.py`` from the check's lines in
 the log of ``make signoff``:
 
 .. list-table::
@@ -72,7 +72,7 @@ the log of ``make signoff``:
      - 441 a lane
      - +31.1
      - 80
-     - ``u_lane2/u_cancel_buffer/estimate_q[8]`` to ``u_lane2/u_canceller/in_q_q[8]``
+     - ``u_lane1/u_cancel_buffer/estimate_q[8]`` to ``u_lane1/u_canceller/in_q_q[8]``
    * - func FF
      - in a lane
      - ``clk_fast`` to ``clk_div4``
@@ -84,23 +84,23 @@ the log of ``make signoff``:
      - lane to top
      - ``clk_div2`` to ``clk_div2``
      - 141 a lane
-     - -57.6
+     - -59.0
      - 100
-     - ``u_lane7/u_lane_tx/lane_symbol_done`` to ``u_bank7/done_q``
+     - ``u_lane2/u_lane_tx/lane_symbol_done`` to ``u_bank2/done_q``
    * - func FF
      - lane to top
      - ``clk_fast`` to ``clk_fast``
      - 2 a lane
-     - -30.3
+     - -30.0
      - 100
-     - ``u_lane5/u_clocks/phase_q[1]`` to ``u_clocks/lane_phase_q[11]``
+     - ``u_lane3/u_clocks/phase_q[0]`` to ``u_clocks/lane_phase_q[6]``
    * - func FF
      - top to lane
      - ``clk_fast`` to ``clk_fast``
      - 39 a lane
-     - +46.2
+     - +45.1
      - 100
-     - ``u_cfg/bus_wdata_q[3]`` to ``u_lane5/u_cfg/port_wdata_q[3]``
+     - ``u_cfg/bus_wdata_q[3]`` to ``u_lane3/u_cfg/port_wdata_q[3]``
    * - func SS
      - in a lane
      - ``clk_div4`` to ``clk_div2``
@@ -133,21 +133,21 @@ the log of ``make signoff``:
      - lane to top
      - ``clk_div2`` to ``clk_div2``
      - 141 a lane
-     - -72.3
+     - -75.5
      - 100
      - ``u_lane2/u_lane_tx/lane_symbol_done`` to ``u_bank2/done_q``
    * - func SS
      - lane to top
      - ``clk_fast`` to ``clk_fast``
      - 2 a lane
-     - +47.9
+     - +48.5
      - 100
      - ``u_lane4/u_clocks/phase_q[0]`` to ``u_clocks/lane_phase_q[8]``
    * - func SS
      - top to lane
      - ``clk_fast`` to ``clk_fast``
      - 39 a lane
-     - -37.1
+     - -37.5
      - 100
      - ``u_cfg/bus_wdata_q[27]`` to ``u_lane0/u_cfg/port_wdata_q[27]``
    * - shift FF
@@ -163,7 +163,7 @@ the log of ``make signoff``:
      - 109 a lane
      - -48.6
      - 80
-     - ``u_lane4/u_west_rx/beat_data_n[34]`` to ``u_lane4/u_serializer/data_q[34]``
+     - ``u_lane2/u_west_rx/beat_data_n[34]`` to ``u_lane2/u_serializer/data_q[34]``
    * - shift FF
      - in a lane
      - ``clk_fast`` to ``clk_div2``
@@ -182,23 +182,23 @@ the log of ``make signoff``:
      - lane to top
      - ``clk_div2`` to ``clk_div2``
      - 141 a lane
-     - -59.2
+     - -60.7
      - 100
-     - ``u_lane7/u_lane_tx/lane_symbol_done`` to ``u_bank7/done_q``
+     - ``u_lane2/u_lane_tx/lane_symbol_done`` to ``u_bank2/done_q``
    * - shift FF
      - lane to top
      - ``clk_fast`` to ``clk_fast``
      - 2 a lane
-     - -30.3
+     - -30.0
      - 100
-     - ``u_lane5/u_clocks/phase_q[1]`` to ``u_clocks/lane_phase_q[11]``
+     - ``u_lane3/u_clocks/phase_q[0]`` to ``u_clocks/lane_phase_q[6]``
    * - shift FF
      - top to lane
      - ``clk_fast`` to ``clk_fast``
      - 39 a lane
-     - +46.2
+     - +45.1
      - 100
-     - ``u_cfg/bus_wdata_q[3]`` to ``u_lane5/u_cfg/port_wdata_q[3]``
+     - ``u_cfg/bus_wdata_q[3]`` to ``u_lane3/u_cfg/port_wdata_q[3]``
    * - shift SS
      - in a lane
      - ``clk_div4`` to ``clk_div2``
@@ -231,27 +231,28 @@ the log of ``make signoff``:
      - lane to top
      - ``clk_div2`` to ``clk_div2``
      - 141 a lane
-     - -74.7
+     - -78.1
      - 100
      - ``u_lane2/u_lane_tx/lane_symbol_done`` to ``u_bank2/done_q``
    * - shift SS
      - lane to top
      - ``clk_fast`` to ``clk_fast``
      - 2 a lane
-     - +47.9
+     - +48.5
      - 100
      - ``u_lane4/u_clocks/phase_q[0]`` to ``u_clocks/lane_phase_q[8]``
    * - shift SS
      - top to lane
      - ``clk_fast`` to ``clk_fast``
      - 39 a lane
-     - -37.1
+     - -37.5
      - 100
      - ``u_cfg/bus_wdata_q[27]`` to ``u_lane0/u_cfg/port_wdata_q[27]``
 
 Every pair passes in both modes at both corners: the lanes' ``clk_fast`` to ``clk_div2`` pairs read
-68.5 ps at SS (85.1 ps on T12 with L11's lanes), and the widest boundary pair -80.1 ps in shift at
-SS. The top's own pairs have no limit in the specification and are left out of the table.
++68.4 ps at func SS (85.1 ps on T12 with L11's lanes), the widest lane-to-top pair -78.1 ps in
+shift at SS and the widest top-to-lane pair +45.1 ps at func FF. The top's own pairs have no
+limit in the specification and are left out of the table.
 
 Resets
 ------
@@ -371,9 +372,13 @@ reads it from the Liberty pin (the same T16 netlist and parasitics with the limi
 237 slew violations in OpenSTA). In release 1.0 the models' checks are taken with an ideal
 edge, and a 150 ps edge makes the data later inside the lane, so the setup arcs are optimistic
 for a slow edge: flat timing of release run T18 reads -34.6 ps on 6 cfg inputs where sign-off met
-them. The commit after the release writes the setup checks with a 150 ps edge at every data input
-and the hold checks with an ideal one, so that a model holds for any edge within its limit (trial
-run T19: flat timing passes).
+them. Since release 1.1 the setup checks are written with a 150 ps edge at every data input and
+the hold checks with an ideal one, so that a model holds for any edge within its limit (release
+run T20: flat timing meets every setup and hold path).
+
+The lane's clock-to-output tables are the writer's in release 1.1 and the lane's own timing since
+the commit after it (Clock-to-output tables, under Checks). The top's models keep the writer's
+tables.
 
 The models carry no on-chip variation. ``write_timing_model`` leaves the SDC's 5% derates out of
 the arcs. At the level above, the derate of the cell delays reaches the models' clock-to-output
@@ -428,105 +433,96 @@ lane's final database, its parasitics of that corner and the functional SDC in i
        input (data delay less capture clock delay plus the library check), without derates
      - 1 ps plus 1% of the value
    * - Each clock-to-output arc at the 5 fF of the SDC against the lane's latest arrival at that
-       output from the launching clock edge, without derates
+       output from the launching clock edge with 5 fF at the port's node, without derates
      - 1 ps plus 1% of the value
 
-An arc that either side lacks also fails. The check was run on the lane's views of run E3:
+An arc that either side lacks also fails. The lane side is timed as the views are written: each
+data input with a 150 ps edge for setup and an ideal one for hold (``set_view_input_slews``), and
+the 5 fF of the SDC put into the parasitics at each output port's node, as the view sessions put
+each load of their tables. OpenSTA keeps a port's external load as it stood when the net's
+parasitics were first timed, and does not apply a later ``set_load``: with L16's SS parasitics,
+``lane_symbol_num[1]`` reads 631.5 ps for 0, 2.88 and 23.04 fF set after the SDC's 5 fF, and
+617.0 and 684.2 ps with 0 and 23.04 fF set before its SPEF is read. The check's own figure at
+5 fF is the same either way; the view sessions, which time many loads in one session, need the
+loads in the parasitics.
+
+Clock-to-output tables
+~~~~~~~~~~~~~~~~~~~~~~
+
+``write_timing_model`` times each output with no external load and adds the output driver's delay
+from no load to the table's load. The lane's own wire on the output net stays out of the driver's
+load, and so does the wire's response to the load (read in the source of OpenSTA's model writer,
+the public OpenSTA repository's search module that makes timing models). On the views of release
+1.1 (L16) that puts the model between 27.8 ps under and 10.2 ps over the lane at 5 fF, and
+far under it where the driver stands away from its pin: ``lane_symbol_num[1]``, whose BUFx4 is
+130 um from its pin behind 26.1 fF of wire, reads 599.3 ps at 2.88 fF in the writer's table and
+625.4 ps on the lane, and 894.6 against 1,147.0 ps at 184 fF. Its slew at the pin is 162.3 ps
+with 2.88 fF on it, where the writer's table gives 21.2 ps.
+
+Since the commit after release 1.1, the lane's view sessions replace every clock-to-output table
+by the lane's own timing (``flow/scripts/view_outputs.tcl``): for each load of the table's index,
+that load goes into the parasitics at the port's node, and the table takes the latest arrival
+after the clock edge and the slew at the port, for each edge, without derates and with the
+divided clocks' source latency through the divider, as the writer's arcs have it. The view check
+then compares the model at 5 fF, interpolated between the table's 2.88 and 5.76 fF, with the
+lane's own figure at 5 fF. Both come from OpenSTA on the same parasitics, so for the output arcs
+the check shows that the tables were written and read back within tolerance, not a second
+characterization.
+
+Results
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
-     - Abstract
-     - Setup and hold arcs (656 edges)
-     - Clock-to-output arcs (218 edges)
-     - Largest difference
-   * - SS
-     - size and 297 pins match
-     - all within tolerance
-     - all 218 outside
-     - -30.2 ps (``lane_phase[0]`` rise)
-   * - TT
-     - size and 297 pins match
-     - all within tolerance
-     - 80 outside
-     - -19.0 ps (``lane_phase[0]`` rise)
-   * - FF
-     - size and 297 pins match
-     - all within tolerance
-     - 8 outside
-     - -13.0 ps (``lane_phase[0]`` rise)
+   * - Views
+     - Check
+     - SS
+     - TT
+     - FF
+   * - L16's views with corrected tables (the commit after release 1.1, view sessions by hand on
+       L16's final database; the same files as T21's views)
+     - the commit after release 1.1
+     - pass, largest -0.21 ps
+     - pass, largest -0.11 ps
+     - pass, largest +0.09 ps
+   * - Release 1.0's views (L16, the writer's tables, setup checks with an ideal edge)
+     - the commit after release 1.1
+     - 574 mismatches: 290 setup arcs (largest -47.85 ps, ``cfg_wdata[3]``), 284 output arcs
+     - not run
+     - not run
+   * - Release 1.1's views (L16, the writer's tables; ``make handoff`` of the release run)
+     - release 1.1's own (inputs with an ideal edge)
+     - 574 mismatches, largest +47.85 ps (``cfg_wdata[3]`` setup fall)
+     - 562, largest +43.20 ps
+     - 467, largest +34.50 ps
+   * - Release 1.1's views, as above
+     - the commit after release 1.1
+     - 284 output arcs, largest -27.78 ps (``lane_symbol_num[1]`` rise); every setup and hold arc
+       within tolerance
+     - 271 output arcs, -17.46 ps
+     - 162 output arcs, -11.96 ps
 
-The clock-to-output arcs fail the check at every corner. At SS the model is between 30.2 ps under
-and 11.6 ps over the lane's own arrival at 5 fF, and the sign of the difference changes from
-output to output. The cause has not been found, so the check keeps failing, and ``make handoff``
-fails with it, until the model or the check is corrected. Until then, treat the lane's output arcs
-as estimates to within 30 ps. The check also fails on a bad input. With the slow model given as
-the fast one and the ``clk_fast`` pin of the abstract moved by 1 um, it reports that pin and
-863 arc edges, 569 of them setup and hold.
+Every check compared 297 pins, the abstract's size and 874 arc edges at each corner. The check
+fails on a bad input: release 1.0's views above, and, in the first version of the check, the slow
+model given as the fast one with the ``clk_fast`` pin of the abstract moved by 1 um (863 arc
+edges and that pin).
 
-The check was run again on the views of lane run L11, written by
-``make HANDOFF_AS_BUILT=1 handoff`` from the final databases of runs L11 and T12 (every view of
-the table above was written):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Abstract
-     - Setup and hold arcs
-     - Clock-to-output arcs
-     - Model less the lane's own arrival
-   * - SS
-     - size and 297 pins match
-     - all within tolerance
-     - 283 failures
-     - -27.0 to +56.0 ps (largest ``scan_out[0]`` rise)
-   * - TT
-     - size and 297 pins match
-     - all within tolerance
-     - 271 failures
-     - -17.0 to +35.3 ps (largest ``scan_out[0]`` rise)
-   * - FF
-     - size and 297 pins match
-     - all within tolerance
-     - 158 failures
-     - -11.6 to +24.2 ps (largest ``scan_out[0]`` rise)
-
-Every failure is on an output arc; the check compared 874 arc edges at each corner. The clock-to-output arcs still fail at every corner and ``make handoff``
-fails with them. ``scan_out[0]`` now reaches its pin through the chain-end buffer of this pass.
-
-On the release's views (lane run L16, ``make handoff`` in the release run), the check reads
-size and pins matching, every setup and hold arc within tolerance, and 284, 271 and 162 output
-arc edges outside at SS, TT and FF (largest -27.78, -17.46 and -11.96 ps, all on
-``lane_symbol_num[1]`` rise), as on L15.
-
-Cause of the output-arc differences
+Lane outputs far from their drivers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Read in the source of OpenSTA's timing-model writer (the public OpenSTA repository's search
-module that makes timing models) and measured on the L11 views at SS:
-
-- The writer sets the SDC's port delays, port loads and derates aside while it works, so each
-  output is timed with no external load and no derate.
-- Each clock-to-output table is that arrival plus the output driver's own delay at the table's
-  load less its delay at the port's load, which is zero once ``set_load`` is set aside; the lane's
-  own wire on the output net is left out of the driver's load.
-- With the lane timed at no external load, every output of the L11 views with a BUFx4 driver reads
-  8.2 to 11.1 ps more in the model at its own net load than in the lane (median 10.4 ps over 144
-  outputs), and ``scan_out[0]``, whose last driver is an HB4 hold cell, 53.1 ps more: the driver's
-  delay from no load to its net load is counted on top of an arrival that already includes it.
-- At the 5 fF that the check uses, outputs whose driver stands far from its pin read less in the
-  model: ``lane_symbol_error``'s BUFx4 stands 130 um from its pin with 25.7 fF of wire, and the
-  model leaves out how those 5 fF slow that wire (-27.0 ps).
-
-The check compares what the top's timing sees, the model at the top's load, with the lane's own
-timing at that load, so it keeps its tolerance and keeps failing. The differences shrink with
-output buffers placed at their pins and no hold cell as an output's last driver; neither is done
-in the lane's flow (one output, ``scan_out[0]``, had such a cell in L11). Until then the lane's
-output arcs stand within the figures of the table above, and flat timing, which reads the lane's
-netlist and parasitics in place of the model, is the check that the top's outputs from the lanes
-are met.
+Three outputs of the lane have their driver far from the pin: ``lane_symbol_num[1]``,
+``lane_symbol_error`` and ``lane_symbol_num[0]`` leave the lane at 139.5 to 162.3 ps of slew with
+2.88 fF on the pin and at 319.2 to 339.4 ps with 23.04 fF (the corrected SS view); every other
+output is under 47 ps at 2.88 fF. The writer's tables hid this from the top's flow and from
+sign-off, which time the top on the views: flat timing, which reads the lanes' netlists and
+parasitics, finds the top's nets behind them over the kit's 320 ps (release 1.0, T18: 4 pins at
+func SS, up to 506.9 ps at ``u_bank6/done_num_q[1]/D``; release 1.1, T20: 2 pins at func SS and
+shift SS, up to 361.6 ps). On the corrected views the top's change stage sees them and cannot
+repair them (run T21: 13 slew violations left, the first buffer legalized 37.5 to 44 um north of
+the lane's pin), so the top built on those views stops at the change stage's check. The remedy is in the lane: its output buffers at their
+pins. Until then, keep the load on these three outputs of each lane small and buffer them next
+to the pin.
 
 Not checked
 ~~~~~~~~~~~

@@ -588,3 +588,43 @@ figure. Records of the runs that decided something are beside this table.
      - DRC not run
      - -
      - L16_T18_release
+   * - T20
+     - mccall_cpd
+     - GDS, release run of release 1.1 on L16's views (the same final netlist as T19)
+     - +2.9 (setup/func/SS)
+     - -
+     - +5.2 (hold/func/FF)
+     - 0
+     - 0
+     - 3,551.8
+     - T20_T21_release11
+   * - S19
+     - cpd_lane
+     - sign-off of L16 in the release 1.1 run, whole, --record: SIGNOFF PASS; --release: SIGNOFF PASS
+     - +22.7 (setup/func/SS)
+     - -
+     - +4.2 (hold/func/FF)
+     - -
+     - 27 checks pass
+     - 7,860.3
+     - T20_T21_release11
+   * - S20
+     - mccall_cpd
+     - sign-off of T20, whole, --record: SIGNOFF PASS; --release: SIGNOFF PASS (31 checks)
+     - +2.9 (setup/func/SS)
+     - -
+     - +5.2 (hold/func/FF)
+     - -
+     - 30 checks pass
+     - 3,551.8
+     - T20_T21_release11
+   * - T21
+     - mccall_cpd
+     - change stage, on views with the lane's own clock-to-output tables (trial); its final check fails
+     - -0.8 (setup/func/SS, change stage)
+     - -
+     - +5.6 (FF, change stage)
+     - 0
+     - 13 slew violations
+     - -
+     - T20_T21_release11

@@ -15,18 +15,18 @@ cpd_lane,timed_endpoints,35727
 cpd_lane,wire_length_um,185095
 mccall_cpd,bench_latency_cycles,101
 mccall_cpd,bench_symbol_cycles,24576
-mccall_cpd,cell_area_um2,3557.94
+mccall_cpd,cell_area_um2,3551.79
 mccall_cpd,core_area_um2,164968
 mccall_cpd,die_area_um2,168529
 mccall_cpd,excepted_endpoints,10550
 mccall_cpd,exceptions,23
-mccall_cpd,hold_slack_ns,0.004841
+mccall_cpd,hold_slack_ns,0.005245
 mccall_cpd,latency_spread_cycles,0
 mccall_cpd,max_delays_ns,2.4414
 mccall_cpd,multicycles,10
 mccall_cpd,period_ns,0.8138
-mccall_cpd,power_mw,274.473
-mccall_cpd,setup_slack_ns,0.006287
+mccall_cpd,power_mw,274.469
+mccall_cpd,setup_slack_ns,0.002905
 mccall_cpd,synth_cells,17857
 mccall_cpd,timed_endpoints,20200
-mccall_cpd,wire_length_um,327420
+mccall_cpd,wire_length_um,325457

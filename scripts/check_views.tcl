@@ -239,8 +239,8 @@ unset_timing_derate
 set output_load [sta::capacitance_sta_ui [sta::port_ext_pin_cap [lindex [all_outputs] 0] max]]
 
 # Time the inputs as the view sessions do (an edge at the views' slew limit for setup, an ideal
-# one for hold), and put the outputs' load into the parasitics at each port's node, since OpenSTA
-# drops a port's set_load below the annotated net's capacitance
+# one for hold), and put the outputs' load into the parasitics at each port's node, as the view
+# sessions do, so that the figure does not hang on when OpenSTA first times the output nets
 set_view_input_slews
 set loaded_spef [file rootname $::env(CHECK_DB)]_check_views_$corner.spef
 write_output_spef [read_output_spef $spef_file] $loaded_spef $output_load

@@ -131,11 +131,12 @@ proc time_view_outputs {lib_file clocks spef_file corner} {
         [dict size $other] outputs with other arcs left as written"
 }
 
-# The sign-off and view sessions read the block's parasitics from SPEF, and OpenSTA drops a
-# port's set_load below the annotated net's capacitance (lane_symbol_num[1] at SS: the same
-# 631.5 ps arrival with 0, 2.88 and 23.04 fF, 26.1 fF on the driver) and takes the wire out above
-# it (30 fF: 0.00 ps from driver to port). So an external load is put into the parasitics instead,
-# as a capacitance at each output port's node.
+# OpenSTA keeps a port's external load as it stood when the net's parasitics were first timed:
+# a later set_load is not applied. On L16 at SS, lane_symbol_num[1] reads 631.5 ps for 0, 2.88
+# and 23.04 fF set after the SDC's 5 fF, and 617.0 and 684.2 ps with 0 and 23.04 fF set before
+# its SPEF is read; a larger load set later takes the wire out (30 fF: 0.00 ps from driver to
+# port). So each load is put into the parasitics, as a capacitance at each output port's node,
+# and the parasitics are read again.
 
 # Read a SPEF file's lines and find, for each output port, its net's header and port-node line
 proc read_output_spef {spef_file} {

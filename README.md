@@ -6,63 +6,69 @@ estimates for 16 radio units, and the top (`mccall_cpd`) stores them in 16 SRAMs
 them to the calibration solver on AXI4-Stream. It is implemented in ASAP7 at 1228.8 MHz with
 the project's own Yosys and OpenROAD Tcl flow, driven by make.
 
-![Routed top, run T18](doc/images/mccall_cpd.png)
+![Routed top, run T20](doc/images/mccall_cpd.png)
 
-The picture is the routed top of run T18 (the release run) from its GDS: the eight lanes stacked in the west
-column behind the port-buffer strip, the SRAM pairs and their channels east of them, under the
-M7 grid. Below it is the routed lane of run L15 (M4 to M6), whose layout the release run's L16
-built again with the same views. Both are drawn by
+The picture is the routed top of run T20 (the run of release 1.1) from its GDS: the eight lanes
+stacked in the west column behind the port-buffer strip, the SRAM pairs and their channels east
+of them, under the M7 grid. Below it is the routed lane of run L15 (M4 to M6), whose layout runs
+L16 (both releases) built again. Both are drawn by
 `scripts/layout_picture.py`.
 
 ![Routed lane, run L15](doc/images/cpd_lane.png)
 
-**Status: both levels are signed off, and commit `d08f168` is release 1.0.** The release run
-(record `runs/L16_T18_release.rst`) built both levels from a clean clone with `make signoff`, and
-its sign-off runs say SIGNOFF PASS at both levels: S17 for the lane (run L16, 27 checks) and S18
-for the top (run T18, built on L16's views, 30 checks). The project's own checks still miss the
-flat timing of the cfg bus at SS by 34.6 ps, the clock skew per domain and the top's `clk_fast`
-insertion (open items below, with their figures in `signoff/pending`). The commit after the
-release times the lane's views with a 150 ps input edge for setup; a trial top on those views
-(run T19) passes flat timing in every session, but it has not been signed off whole, so a build
-of the current commit is not the release. `make ci` passed on a fresh clone of `d08f168` (5
-passed, 0 failed).
+**Status: both levels are signed off, and commit `6c93c8a` is release 1.1.** The release run
+(record `runs/T20_T21_release11.rst`) ran `make signoff` from a clean clone with release 1.0's lane
+build copied in (every lane stage up to date by its content stamps), and its sign-off runs say
+SIGNOFF PASS at both levels: S19 for the lane (run L16, 27 checks) and S20 for the top (run T20,
+30 checks); `signoff run --release` on the same build says SIGNOFF PASS for the lane (28 checks)
+and for the top (31 checks). Flat timing now meets every setup and hold path (func SS +0.6 ps;
+release 1.0 missed by 34.6 ps). The project's own checks still miss the clock skew per domain, the
+top's `clk_fast` insertion and one crossing at FF, and flat timing finds 2 pins over the kit's
+320 ps slew behind lane outputs, which the sign-off command, timing the top on the lanes' views,
+does not see (open items below, figures in `signoff/pending`). Release 1.0 is commit `d08f168`.
+
+After the release, the lane's views take their clock-to-output tables from the lane's own timing
+(the model writer had left the lane's output wire out), and flat timing judges slew. A top built
+on the corrected views (run T21) sees the slew behind three lane outputs and its change stage
+fails on 13 pins, so **a build of the current commit stops at the top's change stage**; the
+remedy is the lane's output buffers at their pins.
 
 ## Targets and results
 
 Figures name the run that made them (`runs/index.rst`). Sign-off figures come from the sign-off
 command on the final GDS and its own extraction; "own check" figures from the project's scripts
-on the final databases with sign-off's parasitics (the release run: S17 and S18 unless named).
+on the final databases with sign-off's parasitics (release 1.1: S19 and S20 unless named).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, lane, every mode and corner | 0 ps | +22.7 ps (func SS, `lane_phase[0]`) | S17 |
-| Hold, lane | 0 ps | +4.2 ps (FF; +12.4 ps at SS) | S17 |
-| Setup, top | 0 ps | +6.3 ps (func SS) | S18 |
-| Hold, top | 0 ps | +4.8 ps (FF) | S18 |
-| Port registers against the mean arrival | 40.7 ps | lane passes at every corner (`clk_fast` 10.3 ps at SS); top passes | S17, S18 |
-| Clock-pin slew at TT | 60 ps | lane 59.45 ps, top 44.5 ps (pass) | S17, S18 |
-| Symbol time (bench) | 24,576 `clk_fast` cycles | 24,576 | S17, S18 bench |
+| Setup, lane, every mode and corner | 0 ps | +22.7 ps (func SS, `lane_phase[0]`) | S19 |
+| Hold, lane | 0 ps | +4.2 ps (FF; +12.4 ps at SS) | S19 |
+| Setup, top | 0 ps | +2.9 ps (func SS) | S20 |
+| Hold, top | 0 ps | +5.2 ps (FF) | S20 |
+| Port registers against the mean arrival | 40.7 ps | lane passes at every corner (`clk_fast` 10.3 ps at SS); top passes | S19, S20 |
+| Clock-pin slew at TT | 60 ps | lane 59.45 ps, top 45.8 ps (pass) | S19, S20 |
+| Symbol time (bench) | 24,576 `clk_fast` cycles | 24,576 | S19, S20 bench |
 | Latency, last pilot in to first east beat | 120 cycles, the same every symbol | 101 on every checked symbol (19 symbols over 7 traffic runs) | top bench |
-| Power, static IR drop | 1.5% per level | lane 24.07 mW, IR 0.31%; top 274.47 mW, IR 0.82% | S17, S18 |
-| Equivalence, RTL comparison, gate-level runs | pass | pass at both levels, final netlists included | S17, S18 |
-| DRC, LVS, routing | clean | pass at both levels | S17, S18 |
-| Electrical | clean | pass at both levels (every port buffered; the lanes' inputs within their views' 150 ps) | S17, S18 |
-| SLVT share | 28% | lane (L16) and top (T18) 0.0% | own check |
+| Power, static IR drop | 1.5% per level | lane 24.07 mW, IR 0.31%; top 274.47 mW, IR 0.82% | S19, S20 |
+| Equivalence, RTL comparison, gate-level runs | pass | pass at both levels, final netlists included | S19, S20 |
+| DRC, LVS, routing | clean | pass at both levels | S19, S20 |
+| Electrical | clean | pass at both levels on the lanes' views (every port buffered; the lanes' inputs within their views' 150 ps); flat, 2 pins over 320 ps behind lane outputs (see flat timing) | S19, S20 |
+| SLVT share | 28% | lane (L16) and top (T20) 0.0% | own check |
 | Lane utilization | 58% | 57.6% final | own check, L16 |
-| Top utilization | 52% +- 2% | 51.4% final | own check, T18 |
-| `clk_fast` insertion | 600 ps from the top's pin | lane 468.4 ps from its own pin at SS (L16); top 671.9 ps at SS (miss, T18) | own check |
-| Divided clock insertion | 715 ps | at SS from the top's pin (T18): top's `clk_div2` 701.7 ps; lanes' divided registers 658.7 to 703.0 ps | own check |
-| Skew per domain | 100 ps | lane (L16) `clk_fast` 106.3 ps func SS and 132.8 ps shift SS (miss), FF passes; top (T18) `clk_fast` 472.1 ps over every sink with the divider tap's registers, `clk_div2` 204.5 ps (miss) | own check |
-| Crossing arrival difference in a lane | 80 ps | flat over all eight lanes (T18 with L16's lanes): `clk_fast` to `clk_div2` 68.4 ps func SS and 66.5 ps shift SS, 441 pairs a lane; every pair passes at both corners | own check |
-| Crossing arrival difference lane to top | 100 ps | pass: lane to top -74.7 ps shift SS, top to lane +46.2 ps func FF (table in `doc/integration.rst`) | own check |
-| Scan shift, final databases | every chain | lane 4 chains pass (L16); top 36 chains pass (T18 with L16's lanes) | own check |
-| Flat timing | 0 ps | T18 with L16's lanes: func SS `clk_fast` setup -34.6 ps (6 endpoints, the cfg bus into lanes 6 and 7, miss; T16: -158.1 ps on 87); func FF and shift pass. Trial T19 (views timed with a 150 ps edge, after the release): every session passes, func SS +0.6 ps | own check |
-| Cells at synthesis | 52,000 lane, 24,000 top (planned) | 41,866 lane, 17,857 top | S17, S18 |
-| Coverage, lines / branches | 90% / 90% | lane 99.5% / 98.5%, top 99.5% / 99.5% | S17, S18 |
-| Mutants caught | 26 of 30, 14 of 20 in control | pass at both levels (all mutants, 75% and 90% of control mutants) | S17, S18 |
+| Top utilization | 52% +- 2% | 51.4% final | own check, T20 |
+| `clk_fast` insertion | 600 ps from the top's pin | lane 468.4 ps from its own pin at SS (L16); top 670.6 ps at SS (miss, T20) | own check |
+| Divided clock insertion | 715 ps | at SS from the top's pin (T20): top's `clk_div2` 699.3 ps; lanes' divided registers 659.6 to 703.7 ps | own check |
+| Skew per domain | 100 ps | lane (L16) `clk_fast` 106.3 ps func SS and 132.8 ps shift SS (miss), FF passes; top (T20) `clk_fast` 470.7 ps over every sink with the divider tap's registers, `clk_div2` 201.7 ps (miss); top's `clk_div2` to `clk_fast` crossing -82.5 ps at func FF (miss, 80) | own check |
+| Crossing arrival difference in a lane | 80 ps | flat over all eight lanes (T20 with L16's lanes): `clk_fast` to `clk_div2` 68.4 ps func SS and 66.5 ps shift SS, 441 pairs a lane; every pair passes at both corners | own check |
+| Crossing arrival difference lane to top | 100 ps | pass: lane to top -78.1 ps shift SS, top to lane +45.1 ps func FF (table in `doc/integration.rst`) | own check |
+| Scan shift, final databases | every chain | lane 4 chains pass (L16); top 36 chains pass (T20 with L16's lanes) | own check |
+| Flat timing | 0 ps, and the kit's slew and capacitance limits | T20 with L16's lanes: every setup and hold path meets in all four sessions (func SS `clk_fast` +0.6 ps, func FF hold +4.2 ps; release 1.0's T18: -34.6 ps); func SS and shift SS find 2 pins over 320 ps behind lane outputs, up to 361.6 ps (miss; T18: 4, up to 506.9 ps) | own check |
+| Cells at synthesis | 52,000 lane, 24,000 top (planned) | 41,866 lane, 17,857 top | S19, S20 |
+| Coverage, lines / branches | 90% / 90% | lane 99.5% / 98.5%, top 99.5% / 99.5% | S19, S20 |
+| Mutants caught | 26 of 30, 14 of 20 in control | pass at both levels (all mutants, 75% and 90% of control mutants) | S19, S20 |
 
-Measured outlines (runs L16 and T18): lane die 337.608 x 42.000 um (14,180 um2, goal 14,200), core
-336.528 x 40.770 um, 7,860.3 um2 of cells at sign-off (S17); top die 470.016 x 358.560 um (168,529 um2,
+Measured outlines (runs L16 and T20): lane die 337.608 x 42.000 um (14,180 um2, goal 14,200), core
+336.528 x 40.770 um, 7,860.3 um2 of cells at sign-off (S19); top die 470.016 x 358.560 um (168,529 um2,
 goal 169,500), core 465.696 x 354.240 um.
 
 ## RTL freeze
@@ -110,7 +116,7 @@ The fifth pass (record `runs/L14_T15_fifth_pass.rst`):
 - `scripts/crossing_table.py` writes the crossing table of `doc/integration.rst` from the
   crossing check's log.
 
-The release pass (record `runs/L16_T18_release.rst`):
+The release 1.0 pass (record `runs/L16_T18_release.rst`):
 
 - The lane's timing views gave their inputs no slew limit (the model's default of 4 ns), and
   their checks at the inputs are scalars taken with an ideal edge. T16 left 175 lane inputs over
@@ -126,24 +132,44 @@ The release pass (record `runs/L16_T18_release.rst`):
   passes flat timing in every session (func SS +0.6 ps) and sign-off's slack, electrical and
   clock checks (setup +2.9 ps, hold +5.2 ps). T19 was not signed off whole.
 
+The release 1.1 pass (record `runs/T20_T21_release11.rst`):
+
+- Release 1.1 (commit `6c93c8a`): the views' setup checks taken with a 150 ps input edge, built
+  and signed off whole (runs T20, S19 and S20, both SIGNOFF PASS). Flat timing meets every
+  setup and hold path in all four sessions.
+- The cause of the view check's output-arc differences, and its fix after the release:
+  `write_timing_model` leaves the lane's own output wire out of its driver's load.
+  `flow/scripts/view_outputs.tcl` now writes each clock-to-output table from the lane's own
+  timing, each load of the table put into the parasitics at the port's node. The view check
+  times the inputs as the views are written; on L16's layout it passes at SS, TT and FF (largest
+  -0.21 ps).
+- Flat timing judges slew and capacitance at every cell pin (it fails on both releases, below).
+
 Open, each with its figure in `signoff/pending`:
 
-- Flat timing of release T18 with L16's lanes, func SS: `clk_fast` setup -34.6 ps on 6
-  endpoints, the cfg bus into the cfg port registers of lanes 6 and 7. The views' setup arcs are
-  taken with an ideal edge and without the 5% derates. The change after the release (T19) closes
-  it, but that top is not yet signed off whole.
+- Slew behind three lane outputs. `lane_symbol_num[1:0]` and `lane_symbol_error` have their
+  last driver far inside the lane (`lane_symbol_num[1]`: a BUFx4 130 um from its pin behind
+  26.1 fF of wire). Flat timing of release 1.1 (T20 with L16's lanes) finds 2 top pins over the
+  kit's 320 ps at func SS and shift SS (`wire2350/A` 361.6 ps, `u_bank6/done_num_q[1]/D` 339.8
+  ps), release 1.0's T18 had 4 (up to 506.9 ps). The sign-off command times the top on the
+  lanes' views and does not see them. Since the views' tables come from the lane's own timing,
+  the top's change stage does see them, but it cannot repair them without a buffer at the pin
+  (run T21: 13 pins left, setup -0.8 ps), so a build of the current commit stops there. The
+  remedy is the lane's output buffers at their pins, which needs a lane run and a top run.
 - Clock targets of the own check, each missed by three different tree builds (lane runs L11,
   L13 and L15; top runs T12, T16 and T18), so they stay open under that rule: lane (L16) `clk_fast`
-  skew 106.3 ps at SS in func and 132.8 ps in shift (L11: 121.7 ps, L13: 125.3 ps); top (T18)
-  `clk_fast` insertion 671.9 ps at SS against 600, its `clk_fast` skew over every sink (472.1 ps)
-  and `clk_div2` skew (204.5 ps), and the `clk_div2` to `clk_fast` crossing at FF (-84.3 ps func,
-  -81.7 ps shift, against 80). The top's registers wait for the lanes'.
-- `make handoff` on the release (L16 and T18) writes every view; its view check fails on the
-  lane's clock-to-output arcs as on L15 (284 arc edges at SS, largest -27.78 ps on
-  `lane_symbol_num[1]`; 271 at TT, -17.46 ps; 162 at FF, -11.96 ps): OpenSTA's model writer times
-  outputs with no external load and adds the driver's delay from no load to the table's load
-  (cause in `doc/integration.rst`).
-- Not run: a whole sign-off of T19, and the sign-off command's `--release` bars.
+  skew 106.3 ps at SS in func and 132.8 ps in shift (L11: 121.7 ps, L13: 125.3 ps); top (T20)
+  `clk_fast` insertion 670.6 ps at SS against 600, its `clk_fast` skew over every sink (470.7 ps)
+  and `clk_div2` skew (201.7 ps), and the `clk_div2` to `clk_fast` crossing at func FF (-82.5 ps
+  against 80). The top's registers wait for the lanes'.
+- `make handoff` on release 1.1 (L16 and T20) writes every view, and its view check fails at
+  every corner (574, 562 and 467 mismatches): the check of `6c93c8a` times the lane's inputs with
+  an ideal edge, against views whose setup checks have a 150 ps edge, and the views carry the
+  writer's output tables. The check of the current commit on the same views fails on the output
+  arcs only (284, 271 and 162 arc edges, largest -27.78 ps at SS on `lane_symbol_num[1]`). Views
+  with the lane's own tables pass it, but no signed-off top has been built on them.
+- Not run: a top built to GDS on the corrected views, and a lane with its output buffers at their
+  pins.
 
 ## Documents
 
@@ -182,7 +208,7 @@ power-up run.
 | `make lane-route`, `make top-route` | a level routed in detail |
 | `make lane-eco`, `make top-eco` | rounds of repair on the extracted wires (shift hold with both corners, slew, capacitance and setup at SS, hold at FF), each followed by a detailed route of every net along its kept global route, until a round finds nothing to repair; fails when the last extracted check misses by more than 1 ps |
 | `make lane-final`, `make top-final` | a level filled and streamed to GDS |
-| `make views` | the lane's LEF, Liberty (one session a corner) and register latency for the top |
+| `make views` | the lane's LEF, Liberty (one session a corner, its clock-to-output tables from the lane's own timing) and register latency for the top |
 | `make handoff` | GDS (lane, whole top, top alone), LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, both modes' SDC and the lane's budgets in `build/handoff/`, then `scripts/check_views.tcl` |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command and every own check |
 | `make -C model` | the reference model's test cases in `tests/cases/` |
@@ -203,8 +229,8 @@ input.
 | `scripts/check_slvt.tcl` | SLVT share of the cells |
 | `scripts/check_clocks.sh` | insertion delay, skew and crossing arrival differences on a built tree, per mode and corner |
 | `scripts/shift_clock_gates.tcl` | (used by the clock, flat and crossing checks in shift) holds `test_mode` at the bypass muxes and leaves the clock gates' test enables free, so that OpenSTA passes the clock through the kit's gate; refuses a count of muxes that does not match |
-| `scripts/check_flat_timing.sh` | flat timing of the whole hierarchy with all 17 generated clocks, every driver with a load annotated; in shift, the clock gates' test enables that `scripts/shift_clock_gates.tcl` leaves free are named apart and every other unconstrained endpoint fails |
+| `scripts/check_flat_timing.sh` | flat timing of the whole hierarchy with all 17 generated clocks, every driver with a load annotated, and the kit's slew and capacitance limits at every cell pin; in shift, the clock gates' test enables that `scripts/shift_clock_gates.tcl` leaves free are named apart and every other unconstrained endpoint fails |
 | `scripts/check_crossing_arrivals.sh` | every `clk_fast`/divided crossing pair within each lane (80 ps) and between each lane and the top (100 ps), flat, per mode and corner |
-| `scripts/check_views.tcl` | the lane's LEF and Liberty against its own layout and timing at each corner |
+| `scripts/check_views.tcl` | the lane's LEF and Liberty against its own layout and timing at each corner, the inputs timed and the outputs loaded as the view sessions do |
 | `scripts/check_scan.py` | a scan shift simulation through every chain |
 | `scripts/four_state.sh` | a four-state power-up run of the top in Icarus |
