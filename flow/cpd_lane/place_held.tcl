@@ -65,3 +65,46 @@ foreach inst $unit_cells {
     }
 }
 puts "place: [llength $unit_cells] clock unit cells held beside the clk_fast pin"
+
+# Hold each output's port buffer at its pin, so that the lane's wire to the pin is driven from the
+# pin's side. Placed by the global placer, the buffer of lane_symbol_num[1] stood 130 um from its
+# pin behind 26.1 fF of wire: the pin left the lane at 162.3 ps of slew with 2.88 fF on it (L16,
+# SS), and the top's nets behind three such outputs went over the kit's 320 ps in flat timing.
+set held_outputs 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set net [$bterm getNet]
+    set buffer ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $place_port_buffer} {
+            set buffer [$iterm getInst]
+        }
+    }
+    if {$buffer eq "" || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set die [$block getDieArea]
+    set width [expr {double([[$buffer getMaster] getWidth]) / $dbu}]
+    set out_x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set out_y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    set core [$block getCoreArea]
+    set core_x0 [expr {double([$core xMin]) / $dbu}]
+    set core_x1 [expr {double([$core xMax]) / $dbu}]
+    set core_y0 [expr {double([$core yMin]) / $dbu}]
+    set core_y1 [expr {double([$core yMax]) / $dbu}]
+    set x [expr {min(max($out_x - $width / 2, $core_x0), $core_x1 - $width)}]
+    set y [expr {min(max($out_y - $row_height / 2, $core_y0), $core_y1 - $row_height)}]
+    set x [expr {floor(($x - $core_x0) / $site_width) * $site_width + $core_x0}]
+    set y [expr {floor(($y - $core_y0) / $row_height) * $row_height + $core_y0}]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus FIRM
+    lappend place_held $buffer
+    incr held_outputs
+}
+if {$held_outputs == 0} {
+    error "place: found no output port buffer to hold at its pin"
+}
+puts "place: $held_outputs output port buffers held at their pins"
