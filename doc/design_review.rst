@@ -345,8 +345,9 @@ cause found, the change, and the run or test that shows the result.
    * - Three lane outputs (``lane_symbol_num[1:0]``, ``lane_symbol_error``) leave their last
        driver far inside the lane, and the writer's tables hid their slew from the top's flow and
        from sign-off, which time the top on the views.
-     - Flat timing judges slew and capacitance at every cell pin; the remedy, the lane's output
-       buffers at their pins, is not built.
+     - Flat timing judges slew and capacitance at every cell pin; the lane's flow holds each
+       output's port buffer at its pin during global placement.
      - Flat timing fails on both releases: T18 4 pins at func SS (up to 506.9 ps), T20 2 pins at
        func SS and shift SS (up to 361.6 ps). Run T21 on the corrected views: the change stage
-       fails on 13 such pins.
+       fails on 13 such pins. Trial L17 with the held buffers: the worst output slew of its SS view
+       25.6 ps at 2.88 fF (L16: 162.3 ps); no top has been built on it.

@@ -486,6 +486,12 @@ Results
      - pass, largest -0.21 ps
      - pass, largest -0.11 ps
      - pass, largest +0.09 ps
+   * - L17's views (trial lane with its output buffers at their pins, ``make lane-views`` of the
+       commit after release 1.1)
+     - the same
+     - pass, largest -0.08 ps
+     - pass, largest -0.03 ps
+     - pass, largest -0.01 ps
    * - Release 1.0's views (L16, the writer's tables, setup checks with an ideal edge)
      - the commit after release 1.1
      - 574 mismatches: 290 setup arcs (largest -47.85 ps, ``cfg_wdata[3]``), 284 output arcs
@@ -518,7 +524,7 @@ output is under 47 ps at 2.88 fF. The writer's tables hid this from the top's fl
 sign-off, which time the top on the views: flat timing, which reads the lanes' netlists and
 parasitics, finds the top's nets behind them over the kit's 320 ps (release 1.0, T18: 4 pins at
 func SS, up to 506.9 ps at ``u_bank6/done_num_q[1]/D``; release 1.1, T20: 2 pins at func SS and
-shift SS, up to 361.6 ps). On the corrected views the top's change stage sees them and cannot
+shift SS, up to 361.6 ps). On the corrected views the top's change stage sees them and does not
 repair them (run T21: 13 slew violations left, the first buffer legalized 37.5 to 44 um north of
 the lane's pin), so the top built on those views stops at the change stage's check. The remedy is in the lane: its output buffers at their
 pins. Until then, keep the load on these three outputs of each lane small and buffer them next

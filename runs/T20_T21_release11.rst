@@ -16,8 +16,8 @@ A fresh clone of the repository at commit 6c93c8a (563cc39 and two commits of re
 only), with ``build/`` linked to an empty folder into which the lane build of release 1.0 (run
 L16) was copied. None of the lane's stage inputs changed since L16 (the clone's ``make`` found
 every lane stage up to date by its content stamps and rewrote only the three view sessions, whose
-script had changed). ``make signoff SIGNOFF_FLAGS="-j 14 --record"`` ran from 20:14 to 23:21 (187 minutes, the
-last 40 beside run T21's change stage); it ended with exit 1, from the own clock checks:
+script had changed). ``make signoff SIGNOFF_FLAGS="-j 14 --record"`` ran from 20:14 to 23:21 (187 minutes, beside
+run T21 until 22:50); it ended with exit 1, from the own clock checks:
 
 - The lane's three view sessions (54, 53 and 53 s) and the top, run T20, from synthesis to GDS
   in 120 minutes: detailed route 1,073 s with 0 violations, the change stage 4,354 s over three
@@ -34,9 +34,10 @@ last 40 beside run T21's change stage); it ended with exit 1, from the own clock
   SS, clock slew 45.8 ps at TT, 274.47 mW, IR drop 0.82%, 3,551.8 um2 of cells outside the lanes,
   325,457 um of wire, 0 DRC and router violations, bench latency 101 cycles. Both runs wrote
   ``runs/signoff.csv``.
-- ``signoff run --release`` on the same build, each level in a folder of its own:
-  lane **SIGNOFF PASS cpd_lane**, 28 checks passed (record included); top **SIGNOFF PASS mccall_cpd**, 31 checks passed (faults and record included). Neither was
-  run with ``--record``; they took 10 and 30 minutes.
+- ``signoff run --release`` on the same build, each level in a folder of its own: lane
+  **SIGNOFF PASS cpd_lane**, 28 checks passed (record included); top **SIGNOFF PASS
+  mccall_cpd**, 31 checks passed (faults and record included). Neither was run with
+  ``--record``; they took 10 and 30 minutes.
 
 Own checks of the release run (``make signoff``, scripts of commit 6c93c8a):
 
@@ -54,7 +55,7 @@ Own checks of the release run (``make signoff``, scripts of commit 6c93c8a):
      - as L15 and L16: ``clk_fast`` skew 106.3 ps func SS and 132.8 ps shift SS (miss); FF passes
    * - Top clocks (T20), func SS
      - ``clk_fast`` insertion 670.6 ps (miss, 600), ``clk_fast`` skew 470.7 ps over 49,680 sinks
-       and ``clk_div2`` skew 201.7 ps (miss, 100); divided insertions 699.3 ps (top) and 701.8 to
+       and ``clk_div2`` skew 201.7 ps (miss, 100); divided insertions 699.3 ps (top) and 659.6 to
        703.7 ps (lanes) (pass); ``clk_div2`` to ``clk_fast`` crossing -72.1 ps (pass)
    * - Top clocks (T20), func FF and shift
      - skews miss as at SS (330.2 ps FF, 497.2 ps shift SS); the ``clk_div2`` to ``clk_fast``
@@ -77,9 +78,9 @@ Slew behind three lane outputs
 ------------------------------
 
 The corrected views (next section) put ``lane_symbol_num[1]``'s slew at its pin at 162.3 ps with
-2.88 fF on it and at 339.4 ps with 23.04 fF, where the writer's table has 21.2 and 90.6 ps; on T21
-the pins behind it read 374 to 407 ps. Flat timing, which reads the lanes' netlists and parasitics, now
-judges slew and capacitance at every cell pin against the kit's limits (commit 128d9fa):
+2.88 fF on it and at 339.4 ps with 23.04 fF, where the writer's table has 21.2 and 90.6 ps; on
+T21 the pins behind it read 374 to 407 ps. Flat timing, which reads the lanes' netlists and
+parasitics, now judges slew and capacitance at every cell pin against the kit's limits (commit 128d9fa):
 
 .. list-table::
    :header-rows: 1
@@ -145,17 +146,71 @@ threads beside the release run (20:27 to 22:50): placement as T20's; global rout
 setup +0.21 ps at SS (T20: -0.92 ps); detailed route 1,624 s with 0 violations. The change stage
 found 67, 31 and 28 slew violations in its three rounds and inserted buffers, and its last
 extracted check read setup -0.8 ps at SS, 13 slew violations and hold +5.6 ps at FF, so the stage
-failed (4,912 s) and ``make signoff`` stopped there. The 13 pins are the top's nets behind
-``lane_symbol_num[1]`` and ``lane_symbol_error`` (``wire2351/A`` 407.1 ps, the input of the first
-buffer behind ``u_lane7/lane_symbol_num[1]``, which the legalizer put 37.5 um north of the lane's
-pin; ``u_bank1/done_num_q[1]/D`` 374.7 ps, loaded straight from ``u_lane1``'s pin 28 um away).
-The top cannot bring these within 320 ps without a buffer at the pin, and the rows east of the
-lanes' pins are full. T21 was not built to GDS.
+failed (4,912 s) and ``make signoff`` stopped there. The 13 pins (``report_check_types
+-max_slew`` on round 2's routed database with round 3's SS parasitics) are repair buffers'
+inputs and the ``u_bank`` registers ``done_num_q[1]`` and ``done_error_q``. Three were traced:
+``wire2351/A`` (407.1 ps) is the first buffer behind ``u_lane7/lane_symbol_num[1]``, 37.5 um
+north of the lane's pin, ``wire2362/A`` the first behind ``u_lane6``'s, 44 um north, and
+``u_bank1/done_num_q[1]/D`` (374.7 ps) takes ``u_lane1``'s pin straight, 28 um away. The repair
+put no buffer at the pins; why it or the legalizer placed them so far was not examined. T21 was
+not built to GDS.
+
+Run L17 (trial): the lane's output buffers at their pins
+-------------------------------------------------------
+
+Commit f75ff5d holds each output's port buffer at its pin during global placement
+(``flow/cpd_lane/place_held.tcl``), as the lane already holds its clock unit beside the
+``clk_fast`` pin. ``make lane-views`` at six threads in a clone of that commit, the build folder
+seeded with L16's stages (synthesis to global route ran again, since the lane's settings are an
+input of every stage). 143 of the 147 outputs have a BUFx4 port buffer on their own net and were
+held; the other four are driven otherwise and were left to the placer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS)
+     - L16
+     - L17
+   * - Worst output slew at the pin, placement parasitics, SDC load (placement)
+     - 260.9 ps (``lane_symbol_num[1]``)
+     - 34.1 ps (``scan_out[0]``; ``lane_symbol_num[1]`` 31.0 ps)
+   * - The same on the global-route database
+     - 261.2 ps
+     - 33.2 ps
+   * - ``clk_fast`` setup, placement / tree / global route
+     - +42.2 / +13.2 / +1.77 ps
+     - +17.3 / -0.15 / +1.01 ps
+   * - Shift hold at FF after global route (before the change stage)
+     - +1.35 ps
+     - -17.0 ps
+
+The path of ``lane_symbol_num[1]`` now runs from its inverter through a placement buffer to the
+port buffer at the pin (5.1 fF on the port buffer, 0.2 ps of wire to the pin).
+
+L17 went on to GDS (``make lane-views`` from 23:36 to 01:29): detailed route 2,372 s with
+0 violations; the change stage's first round found setup -28.9 ps at SS, hold -18.8 ps at FF and
+-98.9 ps in shift (L16: -13.1, -3.1 and -83.8 ps) and changed 249 cells; its second round found
+nothing to repair (setup +0.8 ps at SS, hold +6.3 ps at FF, shift hold +6.7 ps), 2,936 s in all.
+Its views (commit f75ff5d, with the lane's own output tables) give the worst output slew at SS as
+25.6 ps at 2.88 fF and 97.9 ps at 23.04 fF (``scan_out[0]``; ``lane_symbol_num[1]`` 23.7 and
+97.0 ps), against 162.3 and 339.4 ps on L16. The held buffers cost the lane setup margin: +0.8 ps
+at the change stage against L16's +22.7 ps at sign-off.
+
+The view check of commit f75ff5d on L17's views (by hand, a session a corner) passes at SS, TT
+and FF (largest -0.08, -0.03 and -0.01 ps). Sign-off run S21 of L17 (``signoff run -j 12 --out``
+in a clone of f75ff5d, not of record): **SIGNOFF FAIL cpd_lane**, 26 checks passed; ``clocks``
+fails on clock-pin slew at TT, 98.5 ps on ``u_west_rx/abort_delay_q[12][1]/CLK`` and 10 of
+11,811 pins over 60 ps in both modes, and ``record`` fails because setup (+0.8 ps) is more than
+16.3 ps from the recorded +22.7 ps. Setup +0.8 ps, hold +6.3 ps, 24.12 mW, IR drop 0.36%,
+7,907.3 um2 of cells (L16: 7,860.3), 0 DRC markers. The held buffers moved the placement around
+a leaf of ``u_west_rx``'s clock, and the change stage's leaf split did not bring it back; L17
+is not a lane to build a top on until its clock slew passes.
 
 What was not run
 ----------------
 
-- The top on a lane with its output buffers at their pins (the remedy above).
+- A top on lane L17, and so a build of the current commit at the top. L17 fails sign-off on clock
+  slew (S21), which was not worked on.
 - Flat timing with the slew judgment on T18 in the sessions other than func SS.
 - A whole sign-off of T21.
 - The top's hand-off models keep the writer's clock-to-output tables, and were not compared with

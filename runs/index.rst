@@ -628,3 +628,23 @@ figure. Records of the runs that decided something are beside this table.
      - 13 slew violations
      - -
      - T20_T21_release11
+   * - L17
+     - cpd_lane
+     - GDS and views (trial: output port buffers held at their pins)
+     - +0.8 (setup/func/SS, change stage)
+     - -
+     - +6.3 (FF, change stage)
+     - 0
+     - 0 (router)
+     - 7,907.3 (S21)
+     - T20_T21_release11
+   * - S21
+     - cpd_lane
+     - sign-off of L17 (trial, not of record): SIGNOFF FAIL on clocks (clock slew 98.5 ps at TT) and record
+     - +0.8 (setup/func/SS)
+     - -
+     - +6.3 (hold/func/FF)
+     - -
+     - 26 checks pass, 2 fail
+     - 7,907.3
+     - T20_T21_release11

@@ -29,9 +29,14 @@ does not see (open items below, figures in `signoff/pending`). Release 1.0 is co
 
 After the release, the lane's views take their clock-to-output tables from the lane's own timing
 (the model writer had left the lane's output wire out), and flat timing judges slew. A top built
-on the corrected views (run T21) sees the slew behind three lane outputs and its change stage
-fails on 13 pins, so **a build of the current commit stops at the top's change stage**; the
-remedy is the lane's output buffers at their pins.
+on the corrected views with release 1.1's lane (run T21) sees the slew behind three lane outputs,
+and its change stage fails on 13 pins. The lane's flow now holds its output buffers at their pins
+(trial L17, built to GDS: the worst output slew of its SS view 25.6 ps at 2.88 fF, against
+162.3 ps), but L17 fails sign-off on clock slew at TT (98.5 ps on 10 pins, trial run S21).
+**A build of the current commit does not sign off**: its lane is L17, and no top has been built
+on it.
+`make ci` passed on fresh clones of `4bc3a7d` (the records of release 1.1) and `f75ff5d` (the
+lane's held output buffers), 5 passed and 0 failed each.
 
 ## Targets and results
 
@@ -153,9 +158,11 @@ Open, each with its figure in `signoff/pending`:
   kit's 320 ps at func SS and shift SS (`wire2350/A` 361.6 ps, `u_bank6/done_num_q[1]/D` 339.8
   ps), release 1.0's T18 had 4 (up to 506.9 ps). The sign-off command times the top on the
   lanes' views and does not see them. Since the views' tables come from the lane's own timing,
-  the top's change stage does see them, but it cannot repair them without a buffer at the pin
-  (run T21: 13 pins left, setup -0.8 ps), so a build of the current commit stops there. The
-  remedy is the lane's output buffers at their pins, which needs a lane run and a top run.
+  the top's change stage does see them, but its repair put no buffer at the pins (run T21: 13
+  pins left, setup -0.8 ps). The lane's flow now holds its output buffers at their pins (trial
+  L17, built to GDS: the worst output slew of its SS view 25.6 ps at 2.88 fF, against 162.3 ps).
+  L17 fails sign-off on clock slew (trial run S21: 98.5 ps at TT on 10 pins of a `u_west_rx`
+  leaf, against 60) and has +0.8 ps of setup against L16's +22.7 ps; no top has been built on it.
 - Clock targets of the own check, each missed by three different tree builds (lane runs L11,
   L13 and L15; top runs T12, T16 and T18), so they stay open under that rule: lane (L16) `clk_fast`
   skew 106.3 ps at SS in func and 132.8 ps in shift (L11: 121.7 ps, L13: 125.3 ps); top (T20)
@@ -168,8 +175,8 @@ Open, each with its figure in `signoff/pending`:
   writer's output tables. The check of the current commit on the same views fails on the output
   arcs only (284, 271 and 162 arc edges, largest -27.78 ps at SS on `lane_symbol_num[1]`). Views
   with the lane's own tables pass it, but no signed-off top has been built on them.
-- Not run: a top built to GDS on the corrected views, and a lane with its output buffers at their
-  pins.
+- Not run: a top built to GDS on the corrected views and on lane L17, and so a build of the
+  current commit.
 
 ## Documents
 
