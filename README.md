@@ -35,8 +35,8 @@ and its change stage fails on 13 pins. The lane's flow now holds its output buff
 162.3 ps), but L17 fails sign-off on clock slew at TT (98.5 ps on 10 pins, trial run S21).
 **A build of the current commit does not sign off**: its lane is L17, and no top has been built
 on it.
-`make ci` passed on fresh clones of `4bc3a7d` (the records of release 1.1) and `f75ff5d` (the
-lane's held output buffers), 5 passed and 0 failed each.
+`make ci` passed on fresh clones of `4bc3a7d` (the records of release 1.1), `f75ff5d` (the
+lane's held output buffers) and `70ec14b` (the records of trial L17), 5 passed and 0 failed each.
 
 ## Targets and results
 
