@@ -99,12 +99,13 @@ set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
 # APB and core crossings
 # pclk is asynchronous to the clk_fast family. Every path between them ends in u_req_sync,
-# u_ack_sync or u_core_reset_sync, or carries data that the request or acknowledge qualifies.
-# Bound each to one clk_fast period so that held data settles before its qualifier has passed two
-# synchronizer stages, and drop the hold check, which has no meaning between them.
-# Allow two clk_fast periods into clk_fast: the address and data leave on the pclk edge that
-# raises the request, and cfg_regs uses them two or more clk_fast edges after the request has
-# passed both synchronizer stages.
+# u_ack_sync or u_core_reset_sync, or carries data that the request or acknowledge qualifies, so
+# drop the hold check, which has no meaning between them.
+# Bound paths into clk_fast to two clk_fast periods. The address and data leave on the pclk edge
+# that raises the request, and cfg_regs decodes them two edges after the request has passed both
+# synchronizer stages, which leaves them a full period beyond the bound.
+# Bound paths into pclk to one clk_fast period. The answer is loaded no later than the
+# acknowledge, which takes two pclk edges to pass u_ack_sync.
 set_max_delay 1627.6 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_fast]
 set_max_delay 813.8 -ignore_clock_latency -from [get_clocks clk_fast] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_fast]

@@ -69,10 +69,8 @@ set_output_delay {*}$apb_clock -min 0 $apb_scan_output
 
 # APB and core crossings
 # The chains are stitched by clock family, so no shift path joins pclk and clk_fast. The functional
-# crossings keep the bound of the functional mode and have no hold check.
-# Allow two clk_fast periods into clk_fast: the address and data leave on the pclk edge that
-# raises the request, and cfg_regs uses them two or more clk_fast edges after the request has
-# passed both synchronizer stages.
+# crossings keep the bounds of the functional mode, two clk_fast periods into clk_fast and one into
+# pclk, and have no hold check.
 set_max_delay 1627.6 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_fast]
 set_max_delay 813.8 -ignore_clock_latency -from [get_clocks clk_fast] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_fast]

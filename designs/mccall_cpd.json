@@ -77,7 +77,10 @@
       "+test=frame_sync +random_tready",
       "+test=core_reset",
       "+test=registers",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+7 +pclk_offset_ns=1.7"
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7 +pclk_offset_ns=1.7",
+      "+test=realign_first,realign_last",
+      "+test=realign_latency",
+      "+test=reset_read"
     ]
   },
   "spec": "doc/plan.rst",

@@ -385,10 +385,13 @@ APB and resets
 ``pclk`` is asynchronous to the ``clk_fast`` family. Every path between them ends in
 ``u_cfg/u_req_sync``, ``u_apb/u_ack_sync`` or ``u_apb/u_core_reset_sync``, or carries held data
 that the request or acknowledge qualifies. Paths into ``clk_fast`` are bounded to two
-``clk_fast`` periods, because the address and data leave on the ``pclk`` edge that raises the
-request and ``cfg_regs`` uses them two or more ``clk_fast`` edges after the request has passed both
-synchronizer stages. Paths into ``pclk`` are bounded to one ``clk_fast`` period. None has a hold
-check. The same bound applies to the wires of ``rst_n`` and ``apb_presetn`` to their reset
+``clk_fast`` periods (1,627.6 ps). The address and data leave on the ``pclk`` edge that raises the
+request, and ``cfg_regs`` decodes them two ``clk_fast`` edges after the request has passed both
+synchronizer stages, three after the first stage took it. The data therefore settles with a full
+period in hand for setup and for up to 100 ps of skew between ``u_req_sync`` and the decoding
+registers. Paths into ``pclk`` are bounded to one ``clk_fast`` period, because the answer is loaded
+no later than the acknowledge rises, and the acknowledge takes two ``pclk`` edges to pass
+``u_ack_sync``. None has a hold check. The same bound applies to the wires of ``rst_n`` and ``apb_presetn`` to their reset
 synchronizers ``u_clocks/u_rst_sync`` and ``u_clocks/u_apb_rst_sync``. No clock groups are set,
 so every crossing keeps its bound.
 

@@ -351,3 +351,52 @@ cause found, the change, and the run or test that shows the result.
        func SS and shift SS (up to 361.6 ps). Run T21 on the corrected views: the change stage
        fails on 13 such pins. Trial L17 with the held buffers: the worst output slew of its SS view
        25.6 ps at 2.88 fF (L16: 162.3 ps); no top has been built on it.
+
+Realignment and reset cases
+---------------------------
+
+These cases were found after the second full pass, from the interface specification and the
+plan. Each failed on the RTL of release 1.1 in the bench run named, and passes after the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A well-formed symbol whose first beat is sampled at F+7 after an out-of-phase frame sync
+       at F is dropped, and after a reset the first such symbol is ignored. ``lane_clocks``
+       launched the aligned and realign flags toward ``clk_div4`` only at the start of a period,
+       so they reached ``west_rx`` one ``clk_div4`` period late.
+     - serious
+     - The flags are also launched in the cycle after a frame sync is taken, and a realignment is
+       launched once, so ``west_rx`` sees it with the first beat sampled after the hold.
+     - ``test=realign_first,realign_last`` (realign_first: holds 1 to 3, and resets of 64 to 114
+       cycles).
+   * - A symbol whose last beat is sampled just before a hold vanishes: its last subband reaches
+       the serializer with a gap, the IFFT drops it, and no done of any kind follows.
+     - serious
+     - ``west_rx`` aborts the symbol that the beat before the realignment continued, started or
+       closed, so its error done follows and the top drops and counts it.
+     - ``test=realign_first,realign_last`` (realign_last: frame sync at L-2, L-1, L and L+2, a
+       hold inside a subband).
+   * - A read that completes as ``rst_n`` falls returns 0, and an unmapped one completes without
+       PSLVERR: ``cfg_regs`` cleared its answer with the core reset after ``apb_regs`` had taken
+       the acknowledge.
+     - not serious
+     - The answer registers have no reset and hold until the next access is answered.
+     - ``test=reset_read`` (81 fall times at each of two ``pclk`` offsets, both addresses).
+   * - A realignment between a symbol's last beat and its first east beat delays that beat by one
+       to three cycles.
+     - not serious
+     - The east buffer takes such a stream without sending it, and the top counts the symbol as
+       dropped (plan, Latency).
+     - ``test=realign_latency`` (frame sync from L+4 to L+102); ``+full_sweep`` covers every edge.
+   * - The held APB address and data were used one ``clk_fast`` edge after the request passed
+       the synchronizer, which a routed layout meeting the two-period bound need not satisfy.
+     - eased
+     - ``cfg_regs`` performs the access one edge later, so the bound of two ``clk_fast`` periods
+       leaves a full period in hand.
+     - Sign-off's timing and crossing checks on the top (``max_delay_ns`` 1.6276).

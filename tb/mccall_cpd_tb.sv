@@ -119,6 +119,9 @@ module mccall_cpd_tb;
         end
     end
 
+    // A test may move pclk's edges later by lengthening one low phase
+    real pclk_slip_ns = 0.0;
+
     initial begin
         if (!$value$plusargs("pclk_offset_ns=%f", pclk_offset_ns)) begin
             pclk_offset_ns = 3.3;
@@ -127,6 +130,10 @@ module mccall_cpd_tb;
         forever begin
             #5.0;
             pclk = ~pclk;
+            if (!pclk && pclk_slip_ns > 0.0) begin
+                #(pclk_slip_ns);
+                pclk_slip_ns = 0.0;
+            end
         end
     end
 
@@ -189,6 +196,8 @@ module mccall_cpd_tb;
             end
 
             // Advance the solver's divide-by-2
+            // Its phase counts 0 to 3 like the block's dividers and it rises at phases 0 and 2,
+            // so an out-of-phase frame sync can hold it for up to three cycles.
             if (solver_phase < 0) begin
                 if (sync_history[3]) begin
                     solver_phase = 0;
@@ -196,13 +205,13 @@ module mccall_cpd_tb;
                 end
             end else begin
                 if (sync_history[3]) begin
-                    solver_hold = (solver_phase + 1) % 2;
+                    solver_hold = (solver_phase + 1) % 4;
                 end
                 if (solver_hold > 0) begin
                     solver_hold = solver_hold - 1;
                 end else begin
-                    solver_phase = (solver_phase + 1) % 2;
-                    solver_rise = (solver_phase == 0);
+                    solver_phase = (solver_phase + 1) % 4;
+                    solver_rise = (solver_phase % 2 == 0);
                 end
             end
         end
@@ -470,18 +479,37 @@ module mccall_cpd_tb;
     bit sideband_judged = 1'b0;
     longint sideband_from = 0;
 
+    // Tally mode counts wrong and unexpected beats for the test to judge once per symbol
+    bit east_tally = 1'b0;
+    int east_wrong = 0;
+    int east_extra = 0;
+    longint east_first_rise = -1;
+    string east_first_wrong = "";
+
     function automatic void east_transfer(east_sample_t seen);
         logic [147:0] want;
         if (east_next >= east_limit) begin
+            if (east_tally) begin
+                east_extra++;
+                return;
+            end
             fail($sformatf("east beat beyond the %0d expected: tuser 0x%04h tlast %0d", east_limit, seen.user, seen.last));
             return;
         end
         want = east_item[east_next];
         if (seen.last !== want[144] || seen.user !== want[140:128] || seen.data !== want[127:0]) begin
             beat_errors++;
-            fail($sformatf("east beat %0d of stream %0d: tuser 0x%04h tlast %0d tdata 0x%032h, expected tuser 0x%04h tlast %0d tdata 0x%032h",
-                           east_next % STREAM_BEATS, east_next / STREAM_BEATS, seen.user, seen.last, seen.data,
-                           want[140:128], want[144], want[127:0]));
+            if (east_tally) begin
+                if (east_wrong == 0) begin
+                    east_first_wrong = $sformatf("beat %0d tuser 0x%04h tlast %0d, expected tuser 0x%04h tlast %0d",
+                                                 east_next, seen.user, seen.last, want[140:128], want[144]);
+                end
+                east_wrong++;
+            end else begin
+                fail($sformatf("east beat %0d of stream %0d: tuser 0x%04h tlast %0d tdata 0x%032h, expected tuser 0x%04h tlast %0d tdata 0x%032h",
+                               east_next % STREAM_BEATS, east_next / STREAM_BEATS, seen.user, seen.last, seen.data,
+                               want[140:128], want[144], want[127:0]));
+            end
         end
         east_next++;
         if (east_next % STREAM_BEATS == 0) begin
@@ -515,6 +543,11 @@ module mccall_cpd_tb;
                                        last_change));
                     end
                     last_change = cycle;
+                end
+
+                // Note where east_tvalid first rises for the tally
+                if (east_tally && east_now.valid && !east_before.valid && east_first_rise < 0) begin
+                    east_first_rise = cycle;
                 end
 
                 // Quiet during and after a reset
@@ -1375,6 +1408,550 @@ module mccall_cpd_tb;
         apb_read(ADDR_STATUS, STATUS_ALIGNED, 1'b0, "resets: STATUS after the frame sync");
     endtask
 
+    // Symbols around a realignment
+    // Every symbol here is payload 0 on the reset configuration, so its east beats are those
+    // of the first stream of top_defaults with the symbol number put into east_tuser.
+
+    // Read the counters this many edges after a symbol's last beat or its frame sync. An
+    // aborted symbol's done comes up to 133 clk_div2 cycles after the hold, and a good one's
+    // within 120 edges, so the decision has been made by then.
+    localparam int DECISION_CYCLES = 800;
+
+    logic [147:0] reference_beat [0:STREAM_BEATS-1];
+    bit reference_loaded = 1'b0;
+    bit full_sweep = 1'b0;
+    int counted_streamed = 0;
+    int counted_dropped = 0;
+    int counted_overflows = 0;
+    longint previous_last_edge = -1;
+
+    task automatic load_reference();
+        if (reference_loaded) begin
+            return;
+        end
+        load_case("top_defaults");
+        if (streamed_count < 1 || east_item[0][140:139] !== 2'd0) begin
+            fail("top_defaults does not stream payload 0 as symbol 0, so the realignment tests have no reference");
+        end
+        for (int i = 0; i < STREAM_BEATS; i++) begin
+            reference_beat[i] = east_item[i];
+        end
+        streamed_count = 0;
+        east_count = 0;
+        reference_loaded = 1'b1;
+    endtask
+
+    // Drive beat n of the symbol on every lane, lane l carrying payload l
+    function automatic void apply_beat(int n);
+        for (int l = 0; l < LANES; l++) begin
+            west_valid[l] = 1'b1;
+            west_symbol_start[l] = (n == 0);
+            west_subband_start[l] = (n % 16 == 0);
+            west_antenna[3*l +: 3] = 3'(n / 768);
+            west_data[96*l +: 96] = payload[SYMBOL_BEATS * l + n];
+        end
+    endfunction
+
+    function automatic void apply_idle();
+        west_valid = '0;
+        west_symbol_start = '0;
+        west_subband_start = '0;
+        west_antenna = '0;
+        west_data = '0;
+    endfunction
+
+    // Send beats 0 to count-1, beat 0 from the current edge and each next one from the front
+    // end's next clk_div4 edge. The last beat stays on the bus until the edge that samples it.
+    task automatic send_beats(input int count, output longint first_edge, output longint last_edge);
+        apply_beat(0);
+        first_edge = -1;
+        for (int n = 1; n <= count; n++) begin
+            step();
+            while (!front_rise) begin
+                step();
+            end
+            if (first_edge < 0) begin
+                first_edge = cycle;
+            end
+            if (n < count) begin
+                apply_beat(n);
+            end
+        end
+        last_edge = cycle;
+        apply_idle();
+    endtask
+
+    task automatic next_front_edge();
+        step();
+        while (!front_rise) begin
+            step();
+        end
+    endtask
+
+    // Drive a frame sync that the top's port samples at the given edge
+    task automatic pulse_frame_sync(input longint sample_edge);
+        if (cycle >= sample_edge - 1) begin
+            fail($sformatf("frame sync for edge %0d asked for at edge %0d, too late", sample_edge, cycle));
+            return;
+        end
+        while (cycle < sample_edge - 1) begin
+            step();
+        end
+        frame_sync = 1'b1;
+        step();
+        frame_sync = 1'b0;
+    endtask
+
+    task automatic read_counts(input string what);
+        logic [31:0] value;
+        read_register(ADDR_SYMBOLS_STREAMED, value, what);
+        counted_streamed = int'(value[15:0]);
+        read_register(ADDR_SYMBOLS_DROPPED, value, what);
+        counted_dropped = int'(value[15:0]);
+        read_register(ADDR_OVERFLOWS, value, what);
+        counted_overflows = int'(value[15:0]);
+    endtask
+
+    // The expected number advances at every decision, whatever its outcome
+    function automatic int next_number();
+        return (counted_streamed + counted_dropped + counted_overflows) % 4;
+    endfunction
+
+    // Set up the east port's expectation for one symbol
+    task automatic expect_symbol(input string what, input bit streams, input int number);
+        case_name = what;
+        east_tally = 1'b1;
+        east_next = 0;
+        east_limit = streams ? STREAM_BEATS : 0;
+        east_wrong = 0;
+        east_extra = 0;
+        east_first_rise = -1;
+        east_first_wrong = "";
+        streamed_count = streams ? 1 : 0;
+        streamed_item[0] = {4'h1, 32'h0};
+        serial_edge[0] = -1;
+        latency[0] = -1;
+        stream_symbol[0] = number;
+        for (int i = 0; i < STREAM_BEATS; i++) begin
+            east_item[i] = reference_beat[i];
+            east_item[i][140:139] = 2'(number);
+        end
+        latency_sent++;
+        if (!streams) begin
+            latency_unstreamed++;
+        end
+        allow(4 * SYMBOL_BEATS + 40000);
+    endtask
+
+    // Judge one symbol once its decision is made and the east port is quiet again. A
+    // phase_error of -1 is not judged, 0 must read clear and 1 set.
+    task automatic judge_symbol(input string what, input bit streams, input int number, input int phase_error,
+                                input longint last_edge, input longint from_edge);
+        logic [31:0] status;
+        logic [31:0] lane_error;
+        logic [31:0] value;
+        logic [31:0] last_symbol;
+        int streamed;
+        int dropped;
+        int overflows;
+        int quiet;
+        bit good;
+        string seen;
+        string phase_text;
+
+        // Read the outcome after the decision
+        while (cycle < from_edge + DECISION_CYCLES) begin
+            step();
+        end
+        read_register(ADDR_STATUS, status, what);
+        read_register(ADDR_LANE_ERROR, lane_error, what);
+        read_register(ADDR_SYMBOLS_STREAMED, value, what);
+        streamed = int'(value[15:0]) - counted_streamed;
+        read_register(ADDR_SYMBOLS_DROPPED, value, what);
+        dropped = int'(value[15:0]) - counted_dropped;
+        read_register(ADDR_OVERFLOWS, value, what);
+        overflows = int'(value[15:0]) - counted_overflows;
+        read_register(ADDR_LAST_SYMBOL, last_symbol, what);
+
+        // Wait for any stream to end
+        quiet = 0;
+        while (quiet < 64) begin
+            step();
+            quiet = east_tvalid ? 0 : quiet + 1;
+        end
+
+        seen = $sformatf("SYMBOLS_STREAMED +%0d, SYMBOLS_DROPPED +%0d, OVERFLOWS +%0d, LANE_ERROR 0x%02h, STATUS 0x%01h, LAST_SYMBOL %0d, %0d east beats (%0d wrong, %0d unexpected)",
+                         streamed, dropped, overflows, lane_error[7:0], status[3:0], last_symbol[1:0],
+                         east_next + east_extra, east_wrong, east_extra);
+        if (east_first_rise >= 0) begin
+            seen = {seen, $sformatf(", east_tvalid rose %0d cycles after the last west beat", east_first_rise - last_edge - 1)};
+        end
+        if (east_wrong > 0) begin
+            seen = {seen, $sformatf(", first wrong %s", east_first_wrong)};
+        end
+        $display("%s: %s", what, seen);
+
+        phase_text = "";
+        if (phase_error == 1) begin
+            phase_text = ", phase_error set";
+        end
+        good = overflows == 0 && status[0] == 1'b0 && status[3] == 1'b1 && east_extra == 0;
+        if (phase_error >= 0) begin
+            good = good && status[2] == phase_error[0];
+        end
+        if (streams) begin
+            good = good && streamed == 1 && dropped == 0 && lane_error[7:0] == 8'h00 && status[1] == 1'b0
+                && last_symbol[1:0] == 2'(number) && east_next == STREAM_BEATS && east_wrong == 0 && latency[0] >= 0;
+            if (!good) begin
+                fail($sformatf("%s: expected symbol %0d streamed with the fixed latency, SYMBOLS_STREAMED +1, LANE_ERROR 0x00, STATUS dropped clear%s; got %s",
+                               what, number, phase_text, seen));
+            end
+        end else begin
+            good = good && streamed == 0 && dropped == 1 && lane_error[7:0] == 8'hFF && status[1] == 1'b1 && east_next == 0;
+            if (!good) begin
+                fail($sformatf("%s: expected symbol %0d dropped as aborted, SYMBOLS_DROPPED +1, LANE_ERROR 0xFF, STATUS dropped set%s, no east beat; got %s",
+                               what, number, phase_text, seen));
+            end
+        end
+
+        // Clear the sticky bits for the next symbol
+        apb_write(ADDR_STATUS, STATUS_STICKY, 1'b0, {what, ": clear STATUS"});
+        apb_write(ADDR_LANE_ERROR, 32'hFF, 1'b0, {what, ": clear LANE_ERROR"});
+        counted_streamed += streamed;
+        counted_dropped += dropped;
+        counted_overflows += overflows;
+    endtask
+
+    // Send a whole symbol from the next front end edge, with a frame sync at an edge given
+    // relative to the edge that samples its last beat
+    task automatic symbol_with_sync(input string what, input bit streams, input bit with_sync, input int offset,
+                                    input int phase_error);
+        longint first_edge;
+        longint last_edge;
+        longint planned_last;
+        longint sync_edge;
+        int number;
+        next_front_edge();
+        if (previous_last_edge >= 0) begin
+            $display("%s: first beat %0d beats after the previous symbol's last", what, (cycle - previous_last_edge) / 4 + 1);
+        end
+        planned_last = cycle + 4 * SYMBOL_BEATS;
+        sync_edge = planned_last + offset;
+        number = next_number();
+        expect_symbol(what, streams, number);
+        if (with_sync) begin
+            fork
+                pulse_frame_sync(sync_edge);
+            join_none
+        end
+        send_beats(SYMBOL_BEATS, first_edge, last_edge);
+        serial_edge[0] = last_edge + 1;
+        previous_last_edge = last_edge;
+        if (last_edge != planned_last) begin
+            fail($sformatf("%s: last beat sampled at edge %0d, the bench planned %0d", what, last_edge, planned_last));
+        end
+        judge_symbol(what, streams, number, phase_error, last_edge, (with_sync && sync_edge > last_edge) ? sync_edge : last_edge);
+    endtask
+
+    // Out-of-phase frame sync just before a symbol whose first beat the lanes sample at the
+    // seventh edge after it, first with the lanes aligned, then as the first frame sync after rst_n
+    task automatic realign_first();
+        int reset_cycles [0:3];
+        reset_cycles = '{64, 81, 98, 114};
+        load_reference();
+        read_counts("realign_first");
+        cases_played++;
+
+        for (int hold = 1; hold <= 3; hold++) begin
+            string what;
+            longint sync_edge;
+            longint first_edge;
+            longint last_edge;
+            int number;
+            what = $sformatf("realign_first: aligned, hold %0d", hold);
+
+            // Place the frame sync so that the dividers hold for the chosen number of cycles
+            next_front_edge();
+            sync_edge = cycle + hold + 1;
+            number = next_number();
+            expect_symbol(what, 1'b1, number);
+            fork
+                pulse_frame_sync(sync_edge);
+            join_none
+            while (cycle < sync_edge + 3) begin
+                step();
+            end
+            send_beats(SYMBOL_BEATS, first_edge, last_edge);
+            serial_edge[0] = last_edge + 1;
+            previous_last_edge = last_edge;
+            $display("%s: frame sync at edge %0d, first beat sampled at edge F+%0d, last at %0d", what, sync_edge,
+                     first_edge - sync_edge, last_edge);
+            if (first_edge != sync_edge + 7) begin
+                fail($sformatf("%s: the front end's first clk_div4 edge after the frame sync is F+%0d, not F+7", what, first_edge - sync_edge));
+            end
+            judge_symbol(what, 1'b1, number, 1, last_edge, last_edge);
+        end
+
+        for (int round = 0; round < 4; round++) begin
+            string what;
+            longint released;
+            longint sync_edge;
+            longint first_edge;
+            longint last_edge;
+            int number;
+            what = $sformatf("realign_first: after rst_n of %0d cycles, frame sync %0d edges after the release modulo 4",
+                             reset_cycles[round], round);
+
+            // Reset, wait until RESET_STATUS reads 0, then send the first frame sync
+            $display("%s", what);
+            rst_n = 1'b0;
+            east_quiet = 1'b1;
+            east_quiet_from = cycle + RESET_QUIET_CYCLES;
+            steps(reset_cycles[round]);
+            rst_n = 1'b1;
+            released = cycle;
+            clear_shadow();
+            wait_core_ready(what);
+            read_counts(what);
+            sync_edge = cycle + 3;
+            while ((sync_edge - released) % 4 != round) begin
+                sync_edge++;
+            end
+            number = next_number();
+            expect_symbol(what, 1'b1, number);
+            fork
+                pulse_frame_sync(sync_edge);
+            join_none
+            while (cycle < sync_edge + 3) begin
+                step();
+            end
+            east_quiet = 1'b0;
+            send_beats(SYMBOL_BEATS, first_edge, last_edge);
+            serial_edge[0] = last_edge + 1;
+            previous_last_edge = last_edge;
+            $display("%s: released at edge %0d, frame sync at %0d, first beat sampled at F+%0d", what, released, sync_edge,
+                     first_edge - sync_edge);
+            judge_symbol(what, 1'b1, number, 0, last_edge, last_edge);
+        end
+        east_tally = 1'b0;
+    endtask
+
+    // A symbol whose last beat the lanes sample at edge L on the old phase, with a frame sync
+    // at L-2, L-1 or L, then one just after its last beat, a hold inside an earlier subband
+    // and a symbol that streams
+    task automatic realign_last();
+        load_reference();
+        read_counts("realign_last");
+        cases_played++;
+
+        for (int hold = 1; hold <= 3; hold++) begin
+            string what;
+            what = $sformatf("realign_last: frame sync at L-%0d, hold %0d", 3 - hold, hold);
+            if (hold == 3) begin
+                what = "realign_last: frame sync at L, hold 3";
+            end
+            $display("%s", what);
+            symbol_with_sync(what, 1'b0, 1'b1, hold - 3, 1);
+        end
+
+        // Whole at the west port, but the hold would delay its first east beat
+        $display("realign_last: frame sync at L+2, hold 1, after the last beat passed the west register");
+        symbol_with_sync("realign_last: frame sync at L+2, hold 1", 1'b0, 1'b1, 2, 1);
+
+        begin
+            string what;
+            longint first_edge;
+            longint last_edge;
+            longint sync_edge;
+            int number;
+            what = "realign_last: hold inside subband 187 of antenna 3";
+            $display("%s", what);
+            next_front_edge();
+            sync_edge = cycle + 4 * 3005 + 2;
+            number = next_number();
+            expect_symbol(what, 1'b0, number);
+            fork
+                pulse_frame_sync(sync_edge);
+            join_none
+            send_beats(3200, first_edge, last_edge);
+            previous_last_edge = last_edge;
+            judge_symbol(what, 1'b0, number, 1, last_edge, sync_edge);
+        end
+
+        $display("realign_last: a whole symbol with no frame sync");
+        symbol_with_sync("realign_last: next symbol", 1'b1, 1'b0, 0, 0);
+        east_tally = 1'b0;
+    endtask
+
+    // Frame syncs between a symbol's last west beat and its first east beat. A symbol is
+    // dropped when a hold edge falls at or before the edge at which its first east beat is
+    // due, and streams with the fixed latency when every hold edge comes later.
+    task automatic realign_latency();
+        int reference;
+        int offsets [$];
+        load_reference();
+        read_counts("realign_latency");
+        cases_played++;
+
+        $display("realign_latency: reference symbol with no frame sync");
+        symbol_with_sync("realign_latency: reference", 1'b1, 1'b0, 0, 0);
+        reference = int'(latency[0]);
+        if (reference < 0) begin
+            fail("realign_latency: the reference symbol gave no latency, so the window is unknown");
+            east_tally = 1'b0;
+            return;
+        end
+
+        // Sweep every edge with +full_sweep, else the end of the window, one edge near its
+        // start and one inside
+        if (full_sweep) begin
+            for (int offset = -2; offset <= reference + 4; offset++) begin
+                offsets.push_back(offset);
+            end
+        end else begin
+            offsets = {66, reference - 1, 4, reference - 2, reference - 3, reference + 1};
+        end
+        $display("realign_latency: latency %0d, first east beat due at L+%0d, %0d frame sync positions", reference,
+                 reference + 1, offsets.size());
+
+        foreach (offsets[k]) begin
+            string what;
+            string sign;
+            string held;
+            string outcome;
+            int hold;
+            bit streams;
+            hold = ((offsets[k] + 3) % 4 + 4) % 4;
+            streams = hold == 0 || offsets[k] + 3 > reference + 1;
+            sign = "+";
+            if (offsets[k] < 0) begin
+                sign = "";
+            end
+            held = $sformatf("hold edges L+%0d to L+%0d", offsets[k] + 3, offsets[k] + 2 + hold);
+            if (hold == 0) begin
+                held = "in phase";
+            end
+            outcome = "dropped";
+            if (streams) begin
+                outcome = "streamed";
+            end
+            what = $sformatf("realign_latency: frame sync at L%s%0d, hold %0d, %s", sign, offsets[k], hold, held);
+            $display("%s, expected %s", what, outcome);
+            symbol_with_sync(what, streams, 1'b1, offsets[k], hold > 0 ? 1 : 0);
+        end
+        east_tally = 1'b0;
+    endtask
+
+    // A configuration read with rst_n falling a given time after its setup phase starts
+    task automatic read_at_reset(input logic [11:0] address, input int delay_ns, inout int wrong);
+        logic [31:0] data;
+        bit error;
+        bit completed;
+        bit fell;
+        bit done;
+        int edges_after;
+        string what;
+        what = $sformatf("reset_read: 0x%03h, rst_n %0d ns after setup", address, delay_ns);
+        allow(40000);
+        apb_write(ADDR_THRESH_MULT, 32'h0000_000D, 1'b0, {what, ": THRESH_MULT"});
+        fell = 1'b0;
+        done = 1'b0;
+        edges_after = 0;
+        @(posedge pclk);
+        #1;
+        fork
+            begin
+                apb_access(1'b0, address, 32'h0, 1'b1, data, error, completed);
+                done = 1'b1;
+            end
+            begin
+                #(delay_ns);
+                rst_n = 1'b0;
+                fell = 1'b1;
+                east_quiet = 1'b1;
+                east_quiet_from = cycle + RESET_QUIET_CYCLES;
+                steps(RESET_CYCLES);
+                rst_n = 1'b1;
+            end
+            begin
+                // Count the pclk edges from the fall to the completion
+                while (!fell || (!done && apb_busy)) begin
+                    @(posedge pclk);
+                    if (fell && apb_busy) begin
+                        edges_after++;
+                    end
+                end
+            end
+        join
+        clear_shadow();
+
+        if (!completed) begin
+            wrong++;
+            $display("%s: did not complete in %0d pclk cycles", what, APB_LIMIT);
+        end else if (address != ADDR_THRESH_MULT && !error) begin
+            wrong++;
+            $display("%s: completed without PSLVERR at pclk edge %0d after rst_n fell", what, edges_after);
+        end else if (!error && data !== 32'h0000_000D) begin
+            wrong++;
+            $display("%s: completed without PSLVERR at pclk edge %0d after rst_n fell with PRDATA 0x%08h, expected 0x0000000D",
+                     what, edges_after, data);
+        end else if (!error && edges_after >= RESET_SEEN_EDGES) begin
+            wrong++;
+            $display("%s: completed without PSLVERR at pclk edge %0d after rst_n fell", what, edges_after);
+        end
+        wait_core_ready(what);
+        apb_read(ADDR_THRESH_MULT, 32'h0000_0030, 1'b0, {what, ": THRESH_MULT after the reset"});
+    endtask
+
+    // Reads of THRESH_MULT and of an unmapped address cut by rst_n, at both pclk offsets
+    task automatic reset_read();
+        real now_ns;
+        now_ns = pclk_offset_ns;
+        for (int pass = 0; pass < 2; pass++) begin
+            logic [11:0] addresses [0:1];
+            addresses = '{ADDR_THRESH_MULT, 12'h0F0};
+
+            // Move pclk's edges to the other offset that the reset tests use, 3.3 or 1.7 ns
+            if (pass > 0) begin
+                real target;
+                real slip;
+                target = 3.3;
+                if (now_ns > 3.2 && now_ns < 3.4) begin
+                    target = 1.7;
+                end
+                slip = target - now_ns;
+                while (slip <= 0.0) begin
+                    slip = slip + 10.0;
+                end
+                @(posedge pclk);
+                pclk_slip_ns = slip;
+                while (pclk_slip_ns > 0.0) begin
+                    @(posedge pclk);
+                end
+                now_ns = target;
+            end
+            $display("reset_read: pclk rising edges at %0.1f ns modulo 10", now_ns);
+
+            foreach (addresses[a]) begin
+                int wrong;
+                wrong = 0;
+                for (int delay_ns = 10; delay_ns <= 90; delay_ns++) begin
+                    read_at_reset(addresses[a], delay_ns, wrong);
+                end
+                $display("reset_read: 0x%03h with pclk at %0.1f ns, %0d of 81 reads wrong", addresses[a], now_ns, wrong);
+                if (wrong > 0) begin
+                    string wanted;
+                    wanted = "PSLVERR";
+                    if (addresses[a] == ADDR_THRESH_MULT) begin
+                        wanted = "0x0000000D or PSLVERR";
+                    end
+                    fail($sformatf("reset_read: %0d of 81 reads of 0x%03h cut by rst_n 10 to 90 ns after setup were wrong (pclk at %0.1f ns), expected %s",
+                                   wrong, addresses[a], now_ns, wanted));
+                end
+            end
+        end
+    endtask
+
     // Watchdog
     always @(posedge clk_fast) begin
         if (cycle > deadline) begin
@@ -1405,21 +1982,8 @@ module mccall_cpd_tb;
     // Runs
     string test = "workload";
 
-    initial begin
-        if (!$value$plusargs("test=%s", test)) begin
-            test = "workload";
-        end
-        random_tready = $test$plusargs("random_tready");
-        commit_after_start = $test$plusargs("commit_after_start");
-        if (!$value$plusargs("cases=%s", case_root)) begin
-            case_root = "tests/cases";
-        end
-        $display("mccall_cpd_tb: test %s, clk_fast period %0.4f ns%s", test, period_ns,
-                 random_tready ? ", random east_tready" : "");
-        load_payloads();
-        power_up();
-
-        case (test)
+    task automatic run_test(input string name);
+        case (name)
             "workload": begin
                 load_case("top_workload");
                 start_case();
@@ -1475,10 +2039,59 @@ module mccall_cpd_tb;
                 minimum_resets();
                 register_checks();
             end
+            "realign_first": begin
+                realign_first();
+            end
+            "realign_last": begin
+                realign_last();
+            end
+            "realign_latency": begin
+                realign_latency();
+            end
+            "reset_read": begin
+                reset_read();
+            end
             default: begin
-                fail($sformatf("unknown test %s", test));
+                fail($sformatf("unknown test %s", name));
             end
         endcase
+    endtask
+
+    // Split a comma-separated list of test names
+    function automatic void split_names(input string text, output string names [$]);
+        int from;
+        names = {};
+        from = 0;
+        for (int i = 0; i <= text.len(); i++) begin
+            if (i == text.len() || text[i] == ",") begin
+                if (i > from) begin
+                    names.push_back(text.substr(from, i - 1));
+                end
+                from = i + 1;
+            end
+        end
+    endfunction
+
+    initial begin
+        string names [$];
+        if (!$value$plusargs("test=%s", test)) begin
+            test = "workload";
+        end
+        random_tready = $test$plusargs("random_tready");
+        commit_after_start = $test$plusargs("commit_after_start");
+        full_sweep = $test$plusargs("full_sweep");
+        if (!$value$plusargs("cases=%s", case_root)) begin
+            case_root = "tests/cases";
+        end
+        $display("mccall_cpd_tb: test %s, clk_fast period %0.4f ns%s", test, period_ns,
+                 random_tready ? ", random east_tready" : "");
+        load_payloads();
+        power_up();
+
+        split_names(test, names);
+        foreach (names[n]) begin
+            run_test(names[n]);
+        end
 
         report_latency();
         if (latency_largest >= 0) begin

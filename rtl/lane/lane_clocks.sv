@@ -28,6 +28,8 @@ module lane_clocks (
     logic        first4_q;
     logic        aligned_q;
     logic        realign_pending_q;
+    logic        sync_taken_q;
+    logic        launch_load;
     logic        aligned_launch_q;
     logic        realign_launch_q;
     logic        div4_rst_launch_q;
@@ -111,20 +113,30 @@ module lane_clocks (
         end
     end
 
+    // A realignment is launched once, so that the clk_div4 side sees it for one period
     always_ff @(posedge clk_fast) begin
         if (!rst_q) begin
             realign_pending_q <= 1'b0;
         end else if (frame_sync_q && hold_needed != 2'd0) begin
             realign_pending_q <= 1'b1;
-        end else if (first4_q) begin
+        end else if (launch_load) begin
             realign_pending_q <= 1'b0;
         end
     end
 
-    // Launch toward the divided domains only at the end of the first cycle of their period,
-    // so that a launch register never changes at an edge on which the other side captures.
+    // Launch toward the divided domains at the end of the first cycle of their period, and in
+    // the cycle after a frame sync has been taken, so that its flags reach the clk_div4 side at
+    // the first phase-0 edge after it. Neither is an edge on which the other side captures: a
+    // frame sync in phase is taken at a phase-0 edge, and one out of phase starts a hold that
+    // ends four edges later.
     always_ff @(posedge clk_fast) begin
-        if (first4_q) begin
+        sync_taken_q <= frame_sync_q;
+    end
+
+    assign launch_load = first4_q | sync_taken_q;
+
+    always_ff @(posedge clk_fast) begin
+        if (launch_load) begin
             aligned_launch_q <= aligned_q;
             realign_launch_q <= realign_pending_q;
             div4_rst_launch_q <= stretch_q[15];
@@ -202,6 +214,11 @@ module lane_clocks (
     divided_clocks_follow_phase: assert property (
         @(posedge clk_fast) disable iff (cleared_q !== 1'b1 || test_mode)
         (clk_div2 == div2_q) && (clk_div4 == div4_q)
+    );
+
+    launch_never_at_capture: assert property (
+        @(posedge clk_fast) disable iff (cleared_q !== 1'b1 || divider_clear)
+        launch_load |-> !(~div4_q & div4_next)
     );
 
     phase_never_skips: assert property (

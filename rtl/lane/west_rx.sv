@@ -32,6 +32,7 @@ module west_rx (
     logic [2:0]  in_antenna_q;
 
     logic        in_symbol_q;
+    logic        closed_q;
     logic [2:0]  next_antenna_q;
     logic [5:0]  next_subband_q;
     logic [3:0]  next_beat_q;
@@ -40,6 +41,7 @@ module west_rx (
     logic        in_order;
     logic        continuing;
     logic        abort_open;
+    logic        abort_closed;
     logic        new_start;
     logic        new_good;
     logic        new_bad;
@@ -66,23 +68,29 @@ module west_rx (
                     & ~in_symbol_start_q
                     & (in_subband_start_q == (next_beat_q == 4'd0))
                     & (in_antenna_q == next_antenna_q);
+    // A realignment reaches this side with the first beat after its hold. The beat before,
+    // registered after the hold too, left a gap in its subband behind the serializer, so the
+    // symbol that it continued or closed is aborted.
     assign continuing = in_symbol_q & ~realign & in_order;
     assign abort_open = in_symbol_q & ~continuing;
+    assign abort_closed = closed_q & realign;
     assign new_start = in_valid_q & in_symbol_start_q & ~continuing;
     assign new_good = new_start & good_first;
     assign new_bad = new_start & ~good_first;
     assign last_beat = (next_antenna_q == 3'd7) & (next_subband_q == 6'd47) & (next_beat_q == 4'd15);
-    assign aborts_now = {1'b0, abort_open} + {1'b0, new_bad};
+    assign aborts_now = {1'b0, abort_open} + {1'b0, abort_closed} + {1'b0, new_bad};
 
     // Advance the symbol position
     always_ff @(posedge clk_div4) begin
         if (!rst_n || !aligned) begin
             in_symbol_q <= 1'b0;
+            closed_q <= 1'b0;
             next_antenna_q <= 3'd0;
             next_subband_q <= 6'd0;
             next_beat_q <= 4'd0;
         end else if (continuing) begin
             in_symbol_q <= ~last_beat;
+            closed_q <= last_beat;
             next_beat_q <= next_beat_q + 4'd1;
             if (next_beat_q == 4'd15) begin
                 if (next_subband_q == 6'd47) begin
@@ -94,11 +102,13 @@ module west_rx (
             end
         end else if (new_good) begin
             in_symbol_q <= 1'b1;
+            closed_q <= 1'b0;
             next_antenna_q <= 3'd0;
             next_subband_q <= 6'd0;
             next_beat_q <= 4'd1;
         end else begin
             in_symbol_q <= 1'b0;
+            closed_q <= 1'b0;
         end
     end
 

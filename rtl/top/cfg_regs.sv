@@ -45,6 +45,7 @@ module cfg_regs (
 
     logic        core_rst_q;
     logic        req_sync;
+    logic        req_late_q;
     logic        req_seen_q;
     logic        perform;
     logic        answer_q;
@@ -107,11 +108,18 @@ module cfg_regs (
     assign decision_seen = decision_valid & div2_start;
     assign reload        = decision_seen & decision_dropped;
 
+    // Take an access one edge after the request has passed both synchronizer stages, so that
+    // the held address and data, bounded to two clk_fast periods from pclk, have a full period
+    // in hand at the registers that decode them
+    always_ff @(posedge clk_fast) begin
+        req_late_q <= req_sync;
+    end
+
     // Take an access on a rising request only, and never in the first cycle of a clk_div2
     // period, which is the only cycle in which a symbol number reload uses the lane bus. The
     // reset value of 1 makes sure that a request left high across a core reset is never
     // performed.
-    assign perform = req_sync & ~req_seen_q & ~div2_start;
+    assign perform = req_late_q & ~req_seen_q & ~div2_start;
 
     // Answer one cycle after the access is performed, so that the read data and the
     // configuration stores are enabled by registers rather than by the request, the reset and
@@ -122,9 +130,9 @@ module cfg_regs (
             answer_q   <= 1'b0;
             ack_q      <= 1'b0;
         end else begin
-            req_seen_q <= req_sync & (req_seen_q | perform);
+            req_seen_q <= req_late_q & (req_seen_q | perform);
             answer_q   <= perform;
-            ack_q      <= req_sync & (ack_q | answer_q);
+            ack_q      <= req_late_q & (ack_q | answer_q);
         end
     end
 
@@ -168,12 +176,10 @@ module cfg_regs (
         end
     end
 
-    // Answer the access
+    // Answer the access. The answer has no reset, because a core reset can clear the
+    // acknowledge after apb_regs has taken it, and the answer must then still hold.
     always_ff @(posedge clk_fast) begin
-        if (!core_rst_q) begin
-            rdata_q <= '0;
-            error_q <= 1'b0;
-        end else if (answer_q) begin
+        if (answer_q) begin
             rdata_q <= access_write ? 32'd0 : read_value;
             error_q <= ~mapped | (access_write & is_read_only);
         end

@@ -8,7 +8,10 @@ module east_buffer #(
     input  logic [127:0] chain_data,
     input  logic         chain_valid,
     input  logic [1:0]   symbol,
+    input  logic         hold_recent,
     output logic         taken,
+    output logic         first_taken,
+    output logic         first_cut,
     output logic         holding,
     output logic         east_tvalid,
     input  logic         east_tready,
@@ -27,6 +30,9 @@ module east_buffer #(
     logic [10:0]             beat_q;
     logic [12:0]             take_user;
     logic                    take_last;
+    logic                    cut_q;
+    logic                    cutting;
+    logic                    kept;
 
     logic                    out_load;
     logic                    out_clk;
@@ -57,6 +63,21 @@ module east_buffer #(
             beat_q <= '0;
         end else if (taken) begin
             beat_q <= beat_q + 11'd1;
+        end
+    end
+
+    // Cut a whole stream whose first beat a divider hold has delayed, because its latency would
+    // differ from every other symbol's. Its words are taken and never reach the port.
+    assign cutting     = cut_q | ((beat_q == '0) & hold_recent);
+    assign kept        = taken & ~cutting;
+    assign first_taken = taken & (beat_q == '0);
+    assign first_cut   = first_taken & hold_recent;
+
+    always_ff @(posedge clk_div2) begin
+        if (!rst_n) begin
+            cut_q <= 1'b0;
+        end else if (taken) begin
+            cut_q <= cutting & ~(&beat_q);
         end
     end
 
@@ -117,9 +138,9 @@ module east_buffer #(
             out_valid_q  <= 1'b0;
             skid_valid_q <= 1'b0;
         end else if (out_valid_q && !east_tready) begin
-            skid_valid_q <= skid_valid_q | taken;
+            skid_valid_q <= skid_valid_q | kept;
         end else begin
-            out_valid_q  <= skid_valid_q | taken;
+            out_valid_q  <= skid_valid_q | kept;
             skid_valid_q <= 1'b0;
         end
     end
@@ -132,7 +153,7 @@ module east_buffer #(
             if (skid_valid_q) begin
                 out_user_q <= skid_user_q;
                 out_last_q <= skid_last_q;
-            end else if (taken) begin
+            end else if (kept) begin
                 out_user_q <= take_user;
                 out_last_q <= take_last;
             end
@@ -142,7 +163,7 @@ module east_buffer #(
     // Clock the output and skid data through gates, so that east_tready, which arrives late in
     // the cycle, and the take decision reach one gate enable each rather than the select of
     // every data bit
-    assign out_load = (~out_valid_q | east_tready) & (skid_valid_q | taken);
+    assign out_load = (~out_valid_q | east_tready) & (skid_valid_q | kept);
 
     cpd_clock_gate u_gate_out (
         .clk         (clk_div2),
@@ -157,7 +178,7 @@ module east_buffer #(
 
     cpd_clock_gate u_gate_skid (
         .clk         (clk_div2),
-        .enable      (taken),
+        .enable      (kept),
         .test_enable (test_mode),
         .gated_clk   (skid_clk)
     );

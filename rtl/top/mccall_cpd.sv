@@ -39,6 +39,7 @@ module mccall_cpd (
     logic          div2_start;
     logic          aligned;
     logic          phase_error;
+    logic          hold_recent;
     logic          top_rst_n;
     logic          top_frame_sync;
     logic [7:0]    lane_rst_n;
@@ -97,7 +98,8 @@ module mccall_cpd (
         .east_rst_n        (east_rst_n),
         .div2_start        (div2_start),
         .aligned           (aligned),
-        .phase_error       (phase_error)
+        .phase_error       (phase_error),
+        .hold_recent       (hold_recent)
     );
 
     sync_fanout u_fanout (
@@ -508,6 +510,7 @@ module mccall_cpd (
         .rst_n             (div2_rst_n),
         .east_rst_n        (east_rst_n),
         .test_mode         (test_mode),
+        .hold_recent       (hold_recent),
         .lane_done         (bank_done),
         .lane_num          (bank_num),
         .lane_error        (bank_error),

@@ -4,6 +4,7 @@ module stream_out (
     input  logic          rst_n,
     input  logic          east_rst_n,
     input  logic          test_mode,
+    input  logic          hold_recent,
     input  logic [7:0]    lane_done,
     input  logic [15:0]   lane_num,
     input  logic [7:0]    lane_error,
@@ -45,6 +46,12 @@ module stream_out (
     logic         good;
     logic         idle;
     logic         start_stream;
+    logic         decide_other;
+    logic         first_taken;
+    logic         first_cut;
+    logic         stream_ready_q;
+    logic         stream_cut_q;
+    logic         report_stream;
 
     logic         decision_valid_q;
     logic         decision_streamed_q;
@@ -112,6 +119,23 @@ module stream_out (
         error_q <= error_now;
     end
 
+    // Report a stream once its first beat has been taken for the port, as dropped if the east
+    // buffer cut it, and in a cycle without another decision, which goes first
+    assign decide_other  = decide & ~start_stream;
+    assign report_stream = stream_ready_q & ~decide_other;
+
+    always_ff @(posedge clk_div2) begin
+        if (!rst_n) begin
+            stream_ready_q <= 1'b0;
+            stream_cut_q   <= 1'b0;
+        end else if (first_taken) begin
+            stream_ready_q <= 1'b1;
+            stream_cut_q   <= first_cut;
+        end else if (report_stream) begin
+            stream_ready_q <= 1'b0;
+        end
+    end
+
     // Report the decision to the status registers
     always_ff @(posedge clk_div2) begin
         if (!rst_n) begin
@@ -120,17 +144,20 @@ module stream_out (
             decision_overflow_q <= 1'b0;
             decision_dropped_q  <= 1'b0;
         end else begin
-            decision_valid_q    <= decide;
-            decision_streamed_q <= start_stream;
-            decision_overflow_q <= decide & good & ~idle;
-            decision_dropped_q  <= decide & ~good;
+            decision_valid_q    <= decide_other | report_stream;
+            decision_streamed_q <= report_stream & ~stream_cut_q;
+            decision_overflow_q <= decide_other & good;
+            decision_dropped_q  <= (decide_other & ~good) | (report_stream & stream_cut_q);
         end
     end
 
     always_ff @(posedge clk_div2) begin
-        if (decide) begin
+        if (decide_other) begin
             decision_lanes_q  <= error_now | ~reported_now;
             decision_symbol_q <= expected_q;
+        end else if (report_stream) begin
+            decision_lanes_q  <= {8{stream_cut_q}};
+            decision_symbol_q <= stream_symbol_q;
         end
     end
 
@@ -282,7 +309,10 @@ module stream_out (
         .chain_data  (chain_data[0]),
         .chain_valid (chain_valid[0]),
         .symbol      (stream_symbol_q),
+        .hold_recent (hold_recent),
         .taken       (taken),
+        .first_taken (first_taken),
+        .first_cut   (first_cut),
         .holding     (holding),
         .east_tvalid (east_tvalid),
         .east_tready (east_tready),

@@ -17,8 +17,13 @@ module top_clocks (
     output logic        east_rst_n,
     output logic        div2_start,
     output logic        aligned,
-    output logic        phase_error
+    output logic        phase_error,
+    output logic        hold_recent
 );
+
+    // The lanes sample a symbol's last beat exactly HOLD_WINDOW edges before its first east beat
+    // leaves, unless a divider hold comes between and delays the beat
+    localparam int HOLD_WINDOW = 102;
 
     logic        reset_in_q;
     logic        frame_sync_q;
@@ -40,6 +45,9 @@ module top_clocks (
     logic [15:0] lane_phase_q;
     logic        lane_mismatch;
     logic        phase_error_q;
+    logic        holding;
+    logic [6:0]  since_hold_q;
+    logic        hold_recent_q;
 
     // Synchronize both resets
     cpd_reset_sync u_rst_sync (
@@ -91,6 +99,23 @@ module top_clocks (
         end else if (hold_q != 2'd0) begin
             phase_next = phase_q;
             hold_next  = hold_q - 2'd1;
+        end
+    end
+
+    assign holding = ~divider_clear & (frame_sync_q ? (realign_holds != 2'd0) : (hold_q != 2'd0));
+
+    // Count the edges since the last held one, and flag a hold in the last HOLD_WINDOW - 1
+    always_ff @(posedge clk_fast) begin
+        if (!reset_in_q) begin
+            since_hold_q  <= '1;
+            hold_recent_q <= 1'b0;
+        end else begin
+            if (holding) begin
+                since_hold_q <= '0;
+            end else if (since_hold_q != '1) begin
+                since_hold_q <= since_hold_q + 7'd1;
+            end
+            hold_recent_q <= holding | (since_hold_q < 7'(HOLD_WINDOW - 1));
         end
     end
 
@@ -174,6 +199,7 @@ module top_clocks (
     assign div2_start  = div2_start_q;
     assign aligned     = aligned_q;
     assign phase_error = phase_error_q;
+    assign hold_recent = hold_recent_q;
 
     // Once aligned, every lane reports the top's phase. The reset port gates the check too,
     // because compare_q holds no meaning until the reset has reached it.
