@@ -269,7 +269,9 @@ Data ports
 
 The west buses are sampled on the lanes' divided clocks. Each lane's west pins sit on the west
 edge beside that lane, so the wires from your front end to a lane stay short. The west budget is
-1,300 ps after your ``clk_div4`` edge, counted from the macro's mean clock arrival.
+1,300 ps after your ``clk_div4`` edge, counted from the macro's mean clock arrival. Start each
+symbol on all eight lanes within 127 beats of each other. A lane later than that is missing from
+the decision.
 
 The east port is an AXI4-Stream master on the top's ``clk_div2`` at the north end of the east
 edge. Outputs are valid 810 ps after the ``clk_div2`` edge, and ``east_tready`` must arrive within

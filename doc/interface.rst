@@ -141,16 +141,24 @@ Frame sync and phase
 The divided clocks rise in phase 0 at the third ``clk_fast`` edge after the edge that samples
 ``frame_sync = 1`` at the top's port. A front end or solver that keeps its own divided clocks
 aligns them to the same edge. A frame sync that finds the dividers already in phase changes
-nothing.
+nothing. One that finds them out of phase holds every divider's phase from the third edge for
+one to three cycles, so that phase 0 starts at the seventh edge. A front end or solver holds its
+own dividers the same way.
+
+Such a realignment aborts every symbol whose beats the hold separates at the west port, the last
+beat included, and each lane sends that symbol's done with the error flag. The first beat
+sampled after the hold, at the seventh edge, can start a new symbol.
 
 Latency
 ~~~~~~~
 
 The first beat of a symbol appears on the east port a fixed number of ``clk_fast`` cycles after
 the last lane's serializer has sampled the symbol's last west beat, at most 120, the same for
-every symbol. The stream of a symbol is complete before the next symbol's decision unless the
-solver holds ``east_tready`` low for longer than that, in which case the next symbol is dropped
-as an overflow.
+every symbol. A symbol whose first east beat a realignment's hold would delay is dropped
+instead, and ``SYMBOLS_DROPPED`` counts it. The stream of a symbol is complete before the next
+symbol's decision unless the solver holds ``east_tready`` low for longer than that, in which case
+the next symbol is dropped as an overflow. A stream runs until its last beat has been taken at
+the east port.
 
 Lane ports
 ----------
@@ -286,7 +294,9 @@ Registers
 ---------
 
 APB addresses are byte addresses. Every register is 32 bits wide, and bits not listed read 0.
-``ID`` and ``RESET_STATUS`` sit on ``pclk`` and answer at once. Every other register sits on
+``ID`` and ``RESET_STATUS`` sit on ``pclk``. They answer with at most three wait states, and with
+none when the setup phase starts two ``pclk`` cycles or more after the previous access completed,
+or three or more after ``apb_presetn`` rose. Every other register sits on
 ``clk_fast`` in ``cfg_regs`` and is reached through a request and acknowledge crossing, so an
 access takes several ``pclk`` cycles with ``apb_pready`` low.
 
@@ -338,7 +348,8 @@ access takes several ``pclk`` cycles with ``apb_pready`` low.
      - ``LANE_ERROR``
      - W1C
      - 0
-     - ``[7:0]`` lane reported an error or was missing at a decision
+     - ``[7:0]`` lane reported an error or was missing at a decision; all eight for a symbol
+       dropped because a realignment would delay its first east beat
    * - 0x068
      - ``SYMBOLS_STREAMED``
      - RO
@@ -417,9 +428,12 @@ reset.
   An access that was waiting for its acknowledge when the reset came gets PSLVERR and has no
   effect, because a request left high across the reset is never performed. The ``pclk`` side
   sees the reset through a two-flop synchronizer, so an access may still complete without
-  PSLVERR up to four ``pclk`` edges after ``rst_n`` falls. The reset then undoes its effect.
-  From the fifth edge on every access to ``cfg_regs`` gets PSLVERR. After the reset
-  the core needs a frame sync before it accepts west beats or sends east beats.
+  PSLVERR up to four ``pclk`` edges after ``rst_n`` falls. The reset then undoes its effect, and
+  a read that completes so returns the value that the register held before the reset. From the
+  fifth edge on every access to ``cfg_regs`` gets PSLVERR. After the reset the core needs a
+  frame sync before it accepts west beats or sends east beats. A frame sync counts when the
+  top's pin samples it at the fifth ``clk_fast`` edge after ``rst_n`` rises or later. An earlier
+  one may be ignored.
 - ``apb_presetn`` alone returns the APB slave to idle. An access in flight is abandoned, and
   whether it took effect is not defined. The configuration, status and data path keep running.
   The first access after the release is served normally.

@@ -66,18 +66,26 @@ A symbol is aborted at the first ``clk_div4`` cycle that breaks this order:
 - a wrong antenna index,
 - ``west_symbol_start`` before beat 6,144 (this beat then starts a new symbol if it is itself a
   good first beat),
-- a divider realignment by an out-of-phase frame sync while the symbol is in progress.
+- a divider realignment whose hold falls after the symbol's first beat was sampled and before
+  its last beat has passed the west register.
 
 No further beat of an aborted symbol enters the pipeline. Words of antennas that had finished
 are already written, and nothing more is written for the symbol. Its done is sent with the
 error flag set exactly 128 ``clk_div2`` cycles after the ``clk_div4`` edge of the aborting beat,
 which is later than any done of an earlier symbol. A symbol-start beat that is itself malformed
 starts a symbol that is aborted on that beat. When such a beat arrives inside a symbol, it
-aborts both, and two error dones follow. For an abort by realignment the done comes 128 to
-133 ``clk_div2`` cycles after the cycle in which the dividers see the frame sync, depending on
-the length of the hold. Beats that arrive while no symbol is in progress
-and that do not start one are ignored. After ``rst_n`` a lane ignores every west beat until a
-frame sync has aligned its dividers.
+aborts both, and two error dones follow. For an abort by realignment the aborting beat is
+the first one sampled after the hold. Beats that arrive while no symbol is in progress
+and that do not start one are ignored. A cycle with ``west_valid`` low is no beat. Inside a
+symbol it aborts the symbol, and outside one it is ignored. After ``rst_n`` a lane ignores every
+west beat until a frame sync has aligned its dividers.
+
+A realignment reaches ``west_rx`` with the first beat sampled after the hold, at the seventh
+``clk_fast`` edge after the edge that samples ``frame_sync`` at the top. That beat can start a
+new symbol, after a reset too. The beat before it was sampled ahead of the hold but passes the
+west register after it, so its subband reaches the serializer with a gap of one to three cycles.
+The symbol that it continued, started or closed is therefore aborted, even when it was its last
+beat.
 
 Serializer and pilot strip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -227,7 +235,9 @@ Symbol numbers
 Each lane numbers its symbols with a 2-bit counter. A symbol start takes the next number and
 advances it. The top can rewrite it (configuration address 15): a write of ``v`` gives the
 symbol in progress the number ``v`` and the next one ``v + 1``, or, with no symbol in progress,
-gives the next symbol ``v``. An aborted symbol whose done is still pending keeps its number.
+gives the next symbol ``v``. The symbol in progress is the latest symbol started, from its first
+beat until its done is sent, unless it was aborted. Every other symbol whose done is still
+pending keeps its number.
 After reset the next number is 0.
 
 Configuration
@@ -248,7 +258,8 @@ Top
 Each ``sram_bank`` registers its lane's write bus on the top's ``clk_div2`` and writes the words
 into the write bank, which is the same for all eight lanes. A symbol is decided once the top
 has seen one done from every lane, or 256 ``clk_div2`` cycles after the first done of the
-symbol, whichever comes first.
+symbol, whichever comes first. Each lane's first done in the window counts. A further done of
+that lane, up to and including the deciding cycle, is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -268,6 +279,11 @@ symbol, whichever comes first.
      - The symbol is dropped without a swap. ``STATUS.dropped``, ``SYMBOLS_DROPPED`` and the
        ``LANE_ERROR`` bits of the lanes at fault record it, and every lane's symbol number is
        rewritten so that the symbol in progress carries the next expected number.
+   * - eight, all with the expected number, no error
+     - idle, but a realignment delays the first beat (Latency)
+     - The banks swap, and the east buffer takes the whole stream without sending a beat. The
+       symbol is counted as dropped, with every ``LANE_ERROR`` bit set, and every lane's number
+       is rewritten as for any dropped symbol.
 
 The expected number starts at 0 after reset and advances by one at every decision. Note that
 an aborted symbol's done comes early, so it can open a decision window of its own that closes
@@ -332,9 +348,10 @@ dividers through the same number of registers. The divided clocks rise in phase 
 ``clk_fast`` edge after the edge that samples ``frame_sync`` at the top, and at the first edge
 after the one that samples the lane's ``frame_sync`` port. A divider whose phase does not match
 holds its state for one to three cycles until it does, so a divided period can lengthen but
-never shorten. A realignment sets ``STATUS.phase_error`` and aborts the symbol in flight in that
-lane. The first frame sync after a reset sets ``STATUS.aligned``. Each lane reports its phase,
-and the top flags a mismatch with its own.
+never shorten. A realignment sets ``STATUS.phase_error``. It aborts every symbol whose beats its
+hold separates at a lane (West receiver), and the top drops a symbol whose latency it would
+change (Latency). The first frame sync after a reset sets ``STATUS.aligned`` and is no
+realignment. Each lane reports its phase, and the top flags a mismatch with its own.
 
 Resets
 ~~~~~~
@@ -373,7 +390,14 @@ Latency
 
 Latency runs from the ``clk_fast`` edge at which the serializer of the last lane samples the
 last west beat of a symbol to the edge at which ``east_tvalid`` first rises for that symbol. It
-must be at most 120 cycles and identical every symbol. The budget is:
+must be at most 120 cycles and identical every symbol.
+
+A divider hold between the edge at which the lanes sample a symbol's last beat and its first
+east beat would delay that beat by one to three cycles, because every stage on the divided
+clocks waits for it. The top keeps the fixed latency by dropping such a symbol. It counts the
+``clk_fast`` edges since the last held one, and when the stream's first word reaches the east
+buffer less than 102 edges after a hold, the buffer takes all 2,048 words without sending any.
+The symbol is then counted as dropped, not streamed. The budget is:
 
 .. list-table::
    :header-rows: 1
