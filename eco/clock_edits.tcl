@@ -19,11 +19,23 @@ proc eco_fixed_clock_driver {name} {
     }
     return 0
 }
+# A level may take up to eco_clock_upsize_passes steps, timing the leaves again after each, for a
+# leaf that one step leaves slow.
+set eco_clock_upsize_passes 1
 proc eco_upsize_clock_leaves {} {
-    global phase block eco_nets eco_clock_slew_ps eco_clock_upsize eco_clock_fixed_drivers
+    global phase eco_clock_upsize_passes
     if {$phase ne "shift"} {
         return
     }
+    for {set pass 1} {$pass <= $eco_clock_upsize_passes} {incr pass} {
+        if {[eco_upsize_clock_leaves_once] == 0} {
+            break
+        }
+    }
+}
+proc eco_upsize_clock_leaves_once {} {
+    global phase block eco_nets eco_clock_slew_ps eco_clock_upsize eco_clock_fixed_drivers
+    set upsized 0
     set drivers {}
     foreach pin [get_pins -hierarchical */CLK] {
         if {[get_property $pin slew_max] <= $eco_clock_slew_ps} {
@@ -59,7 +71,9 @@ proc eco_upsize_clock_leaves {} {
             }
         }
         puts "eco: clock driver $name from $master to $larger"
+        incr upsized
     }
+    return $upsized
 }
 
 # Port registers behind outputs that the tree stage left off the port tap: the tree stage found

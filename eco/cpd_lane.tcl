@@ -21,6 +21,11 @@ set eco_clock_slew_ps 55
 # -55.7 ps on the routed wires.
 set eco_leaf_split 0
 
+# One step was not enough in trial L17 (its output port buffers held at their pins): sign-off S21
+# read 98.5 ps at TT on u_west_rx/abort_delay_q[12][1]/CLK, 10 pins over 60 ps. A leaf is upsized
+# again while a pin stays over eco_clock_slew_ps, up to three steps.
+set eco_clock_upsize_passes 3
+
 # The port tap's leaves are delayed while their registers stand over 30 ps before the mean at
 # SS, to within 15 ps of it (eco_port_tap_leaf_delay)
 set eco_port_tap_leaf_early 30

@@ -26,9 +26,9 @@ set synth_dont_use {
 }
 
 # Flow-wide
-# Six threads for the lane and eight for the top, so that both levels run side by side on the
-# machine's 15 cores
-set flow_threads 6
+# Ten threads: the top is built on the lane's views, so the levels run one after the other, and
+# five of the machine's 15 cores stay free for sign-off and simulation beside either
+set flow_threads 10
 set flow_vts {RVT LVT SLVT}
 set flow_macros {}
 

@@ -23,8 +23,9 @@ set synth_dont_use {
 }
 
 # Flow-wide
-# Eight threads, so that the top and the lane (six) run side by side on the machine's 15 cores
-set flow_threads 8
+# Ten threads: the top is built on the lane's views, so the levels run one after the other, and
+# five of the machine's 15 cores stay free for sign-off and simulation beside either
+set flow_threads 10
 set flow_vts {RVT LVT SLVT}
 set sram fakeram_256x128
 set lane_build build/cpd_lane
