@@ -34,11 +34,11 @@ finish_check() {
 
 # Bench, coverage and mutants of both levels
 start_check lane_function signoff run signoff/cpd_lane.toml -j 4 --only lock,design,bench,coverage,mutants --out "$out/so_lane_function"
-start_check top_function signoff run signoff/mccall_cpd.toml -j 4 --only lock,design,bench,coverage,mutants --out "$out/so_top_function"
+start_check top_function signoff run signoff/mccall_cpd.toml -j 6 --only lock,design,bench,coverage,mutants --out "$out/so_top_function"
 
 # Lane through global placement, its early sign-off and the floorplan targets
 lane_flow() {
-    make lane-place NUM_THREADS=4 || return 1
+    make lane-place || return 1
     signoff run signoff/cpd_lane.toml --early build/cpd_lane/4_place.odb --out "$out/so_lane_early" || return 1
     CHECK_STAGE=place CHECK_DB=build/cpd_lane/4_place.odb openroad -no_init -exit scripts/check_floorplan.tcl || return 1
     CHECK_DB=build/cpd_lane/4_place.odb openroad -no_init -exit scripts/check_slvt.tcl || return 1

@@ -23,9 +23,9 @@ set synth_dont_use {
 }
 
 # Flow-wide
-# Ten threads: the top is built on the lane's views, so the levels run one after the other, and
-# five of the machine's 15 cores stay free for sign-off and simulation beside either
-set flow_threads 10
+# Twelve threads: the top is built on the lane's views, so the levels run one after the other,
+# and three of the machine's 15 cores stay free beside it
+set flow_threads 12
 set flow_vts {RVT LVT SLVT}
 set sram fakeram_256x128
 set lane_build build/cpd_lane

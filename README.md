@@ -221,8 +221,8 @@ power-up run.
 | `make -C model` | the reference model's test cases in `tests/cases/` |
 
 Every stage rebuilds when the content of its inputs changes; a stage whose inputs come out the
-same leaves the later stages as they are. Each level runs at ten threads, one after the other, since the
-top is built on the lane's views.
+same leaves the later stages as they are. The lane runs at ten threads and the top at twelve, one after
+the other, since the top is built on the lane's views.
 `build/` is a work folder and is never committed.
 
 ## Own checks
