@@ -79,7 +79,7 @@
       "+test=registers",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7 +pclk_offset_ns=1.7",
       "+test=realign_first,realign_last",
-      "+test=realign_latency",
+      "+test=realign_latency,abort_restart",
       "+test=reset_read"
     ]
   },

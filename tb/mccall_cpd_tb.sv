@@ -1842,6 +1842,69 @@ module mccall_cpd_tb;
         east_tally = 1'b0;
     endtask
 
+    // A symbol cut off inside a subband by a beat that is itself a good first beat, with no
+    // idle cycle between them, on every lane. The cut symbol is dropped and the new one streams.
+    task automatic abort_restart();
+        int cuts [0:1];
+        cuts = '{3000, 5 * 16 + 15};
+        load_reference();
+        apb_write(ADDR_STATUS, STATUS_STICKY, 1'b0, "abort_restart: clear STATUS");
+        apb_write(ADDR_LANE_ERROR, 32'hFF, 1'b0, "abort_restart: clear LANE_ERROR");
+        read_counts("abort_restart");
+        cases_played++;
+
+        foreach (cuts[k]) begin
+            string cut_what;
+            string new_what;
+            longint cut_first;
+            longint cut_last;
+            longint first_edge;
+            longint last_edge;
+            int cut_number;
+            int new_number;
+            longint expected_from;
+            cut_what = $sformatf("abort_restart: symbol cut at beat %0d of subband %0d", cuts[k] % 16, cuts[k] / 16);
+            new_what = $sformatf("abort_restart: symbol that starts on the beat after beat %0d", cuts[k] - 1);
+            $display("%s, then a new symbol with no idle beat between", cut_what);
+
+            // Send the cut symbol, then the whole new one from the next clk_div4 edge
+            next_front_edge();
+            cut_number = next_number();
+            expect_symbol(cut_what, 1'b0, cut_number);
+            expected_from = -1;
+            cut_last = -1;
+            fork
+                begin
+                    send_beats(cuts[k], cut_first, cut_last);
+                    send_beats(SYMBOL_BEATS, first_edge, last_edge);
+                end
+                begin
+                    while (cut_last < 0) begin
+                        step();
+                    end
+
+                    // Judge the cut symbol while the new one is still arriving
+                    judge_symbol(cut_what, 1'b0, cut_number, 0, cut_last, cut_last + 4);
+                    new_number = next_number();
+                    expect_symbol(new_what, 1'b1, new_number);
+                    expected_from = cycle;
+                end
+            join
+            $display("%s: last beat at edge %0d, new symbol's first beat at edge %0d", cut_what, cut_last, first_edge);
+            if (first_edge != cut_last + 4) begin
+                fail($sformatf("%s: the new symbol's first beat came %0d edges after the cut symbol's last, not 4", cut_what,
+                               first_edge - cut_last));
+            end
+            if (expected_from > last_edge) begin
+                fail($sformatf("%s: the cut symbol was still being judged when the new one ended", cut_what));
+            end
+            serial_edge[0] = last_edge + 1;
+            previous_last_edge = last_edge;
+            judge_symbol(new_what, 1'b1, new_number, 0, last_edge, last_edge);
+        end
+        east_tally = 1'b0;
+    endtask
+
     // A configuration read with rst_n falling a given time after its setup phase starts
     task automatic read_at_reset(input logic [11:0] address, input int delay_ns, inout int wrong);
         logic [31:0] data;
@@ -2047,6 +2110,9 @@ module mccall_cpd_tb;
             end
             "realign_latency": begin
                 realign_latency();
+            end
+            "abort_restart": begin
+                abort_restart();
             end
             "reset_read": begin
                 reset_read();
