@@ -119,12 +119,15 @@ module top_clocks (
         end
     end
 
-    // The divider is touched only by the clear after a reset, never while one asserts
+    // The divider is touched only by the clear after a reset, never while one asserts. The
+    // period-start flag is taken from the phase rather than from div2_q, which then drives the
+    // clock mux alone: sharing its output inverter, the flag's hold delay was placed on the
+    // clock's own path.
     always_ff @(posedge clk_fast) begin
         phase_q      <= phase_next;
         hold_q       <= hold_next;
         div2_q       <= ~phase_next[0];
-        div2_start_q <= ~phase_next[0] & ~div2_q;
+        div2_start_q <= ~phase_next[0] & phase_q[0];
     end
 
     // Bypass the divider in test mode and buffer the root
