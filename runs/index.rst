@@ -648,3 +648,43 @@ figure. Records of the runs that decided something are beside this table.
      - 26 checks pass, 2 fail
      - 7,907.3
      - T20_T21_release11
+   * - L18
+     - cpd_lane
+     - GDS and views, on the RTL of 0792427 (realignment, core-reset and APB change), from synthesis
+     - +26.5 (setup/func/SS, change stage)
+     - -
+     - +4.1 (FF, change stage)
+     - 0
+     - 0 (router)
+     - 7,853.8 (S22)
+     - L18_T23_realignment
+   * - S22
+     - cpd_lane
+     - sign-off of L18, whole, --record: SIGNOFF FAIL on clocks (clock slew 74.9 ps at TT on one pin)
+     - +26.5 (setup/func/SS)
+     - -
+     - +4.1 (hold/func/FF)
+     - -
+     - 26 checks pass, 1 fails
+     - 7,853.8
+     - L18_T23_realignment
+   * - T22
+     - mccall_cpd
+     - tree stage on L18's views: hold session stopped (RSZ-0060), a tap-crossing delay in clk_div2's path
+     - -
+     - -
+     - -564.5 (SS, tree stage)
+     - -
+     - -
+     - -
+     - L18_T23_realignment
+   * - T23
+     - mccall_cpd
+     - change stage on L18's views (RTL of c44eca6): three rounds, each finding setup short at u_clocks/div2_start_q; not finished
+     - -90.1 (setup/func/SS, change stage round 3, before repair)
+     - -
+     - -29.4 (FF, change stage round 2, before repair)
+     - 0 (global route)
+     - 0 (router)
+     - -
+     - L18_T23_realignment

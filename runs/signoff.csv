@@ -1,18 +1,18 @@
 name,figure,value
 cpd_lane,bench_lane_done_latency_cycles,91
 cpd_lane,bench_symbol_cycles,24576
-cpd_lane,cell_area_um2,7860.3
+cpd_lane,cell_area_um2,7853.81
 cpd_lane,core_area_um2,13720.2
 cpd_lane,die_area_um2,14179.5
-cpd_lane,excepted_endpoints,11815
+cpd_lane,excepted_endpoints,11817
 cpd_lane,exceptions,6
-cpd_lane,hold_slack_ns,0.004238
+cpd_lane,hold_slack_ns,0.004075
 cpd_lane,period_ns,0.8138
-cpd_lane,power_mw,24.0673
-cpd_lane,setup_slack_ns,0.022742
-cpd_lane,synth_cells,41866
-cpd_lane,timed_endpoints,35727
-cpd_lane,wire_length_um,185095
+cpd_lane,power_mw,24.1632
+cpd_lane,setup_slack_ns,0.026452
+cpd_lane,synth_cells,41887
+cpd_lane,timed_endpoints,35733
+cpd_lane,wire_length_um,185537
 mccall_cpd,bench_latency_cycles,101
 mccall_cpd,bench_symbol_cycles,24576
 mccall_cpd,cell_area_um2,3551.79

@@ -16,45 +16,50 @@ L16 (both releases) built again. Both are drawn by
 
 ![Routed lane, run L15](doc/images/cpd_lane.png)
 
-**Status: both levels are signed off, and commit `6c93c8a` is release 1.1.** The release run
-(record `runs/T20_T21_release11.rst`) ran `make signoff` from a clean clone with release 1.0's lane
-build copied in (every lane stage up to date by its content stamps), and its sign-off runs say
-SIGNOFF PASS at both levels: S19 for the lane (run L16, 27 checks) and S20 for the top (run T20,
-30 checks); `signoff run --release` on the same build says SIGNOFF PASS for the lane (28 checks)
-and for the top (31 checks). Flat timing now meets every setup and hold path (func SS +0.6 ps;
-release 1.0 missed by 34.6 ps). The project's own checks still miss the clock skew per domain, the
-top's `clk_fast` insertion and one crossing at FF, and flat timing finds 2 pins over the kit's
-320 ps slew behind lane outputs, which the sign-off command, timing the top on the lanes' views,
-does not see (open items below, figures in `signoff/pending`). Release 1.0 is commit `d08f168`.
+**Status: not signed off.** The requirements count the design as signed off only when one
+`make signoff` run gives SIGNOFF PASS at every level and the project's own checks pass, and no
+run has done so. Release 1.1 (commit `6c93c8a`, record `runs/T20_T21_release11.rst`) says
+SIGNOFF PASS at both levels (runs S19 and S20, and `--release`), but its `make signoff` ended
+with exit 1 from the own clock checks, and its flat timing finds 2 pins over the kit's 320 ps
+slew behind lane outputs. Release 1.0 is commit `d08f168`.
 
-After the release, the lane's views take their clock-to-output tables from the lane's own timing
-(the model writer had left the lane's output wire out), and flat timing judges slew. A top built
-on the corrected views with release 1.1's lane (run T21) sees the slew behind three lane outputs,
-and its change stage fails on 13 pins. The lane's flow now holds its output buffers at their pins
-(trial L17, built to GDS: the worst output slew of its SS view 25.6 ps at 2.88 fF, against
-162.3 ps), but L17 fails sign-off on clock slew at TT (98.5 ps on 10 pins, trial run S21).
-**A build of the current commit does not sign off**: its lane is L17, and no top has been built
-on it.
-`make ci` passed on fresh clones of `4bc3a7d` (the records of release 1.1), `f75ff5d` (the
-lane's held output buffers) and `70ec14b` (the records of trial L17), 5 passed and 0 failed each.
+The current commit holds the realignment, core-reset and APB change (`doc/design_review.rst`,
+Realignment and reset cases), built again from synthesis at both levels: lane run L18 and top run
+T23 (record `runs/L18_T23_realignment.rst`). What stands open (the misses of sign-off and of the
+own checks with their figures in `signoff/pending`):
+
+- the lane's sign-off (run S22) fails on one clock pin at 74.9 ps of slew at TT against 60,
+  behind a leaf buffer 120 um from its register; every other lane check passes;
+- the top (run T23, on L18's views) did not finish its change stage in this pass. Each of its
+  three rounds repaired setup into `u_clocks/div2_start_q` (-182.0, -58.9 and -90.1 ps at SS on
+  the extracted wires) while the tap-crossing hold delay on that pin grew to eight HB4 cells, so
+  no top of the current commit has reached GDS or sign-off;
+- the own clock targets (skew per domain, the top's `clk_fast` insertion, one crossing at FF) and
+  flat timing's slew behind lane outputs, last measured on release 1.1 (not measured on L18 or T23).
+
+`make ci` passed on fresh clones of `3746b7f` (the RTL change and its tests) and `c44eca6` (the
+top's period-start flag), 5 passed and 0 failed each. The commit after them changes records, the
+README and `signoff/pending` only.
 
 ## Targets and results
 
 Figures name the run that made them (`runs/index.rst`). Sign-off figures come from the sign-off
 command on the final GDS and its own extraction; "own check" figures from the project's scripts
-on the final databases with sign-off's parasitics (release 1.1: S19 and S20 unless named).
+on the final databases with sign-off's parasitics (release 1.1: S19 and S20 unless named). Lane
+figures come from run L18 of the current commit (sign-off S22) where S22 is named; the top's
+figures are release 1.1's (T20), since no top of the current commit reached GDS.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, lane, every mode and corner | 0 ps | +22.7 ps (func SS, `lane_phase[0]`) | S19 |
-| Hold, lane | 0 ps | +4.2 ps (FF; +12.4 ps at SS) | S19 |
+| Setup, lane, every mode and corner | 0 ps | +26.5 ps (func SS; release 1.1's L16: +22.7 ps) | S22 |
+| Hold, lane | 0 ps | +4.1 ps (FF; +25.1 ps at SS) | S22 |
 | Setup, top | 0 ps | +2.9 ps (func SS) | S20 |
 | Hold, top | 0 ps | +5.2 ps (FF) | S20 |
-| Port registers against the mean arrival | 40.7 ps | lane passes at every corner (`clk_fast` 10.3 ps at SS); top passes | S19, S20 |
-| Clock-pin slew at TT | 60 ps | lane 59.45 ps, top 45.8 ps (pass) | S19, S20 |
+| Port registers against the mean arrival | 40.7 ps | lane passes at every corner (`clk_fast` 10.5 ps at SS); top passes (T20) | S22, S20 |
+| Clock-pin slew at TT | 60 ps | lane 74.9 ps on 1 of 11,813 pins (miss; L16: 59.45 ps), top 45.8 ps (T20, pass) | S22, S20 |
 | Symbol time (bench) | 24,576 `clk_fast` cycles | 24,576 | S19, S20 bench |
 | Latency, last pilot in to first east beat | 120 cycles, the same every symbol | 101 on every checked symbol (19 symbols over 7 traffic runs) | top bench |
-| Power, static IR drop | 1.5% per level | lane 24.07 mW, IR 0.31%; top 274.47 mW, IR 0.82% | S19, S20 |
+| Power, static IR drop | 1.5% per level | lane 24.16 mW, IR 0.38%; top 274.47 mW, IR 0.82% (T20) | S22, S20 |
 | Equivalence, RTL comparison, gate-level runs | pass | pass at both levels, final netlists included | S19, S20 |
 | DRC, LVS, routing | clean | pass at both levels | S19, S20 |
 | Electrical | clean | pass at both levels on the lanes' views (every port buffered; the lanes' inputs within their views' 150 ps); flat, 2 pins over 320 ps behind lane outputs (see flat timing) | S19, S20 |
@@ -68,7 +73,7 @@ on the final databases with sign-off's parasitics (release 1.1: S19 and S20 unle
 | Crossing arrival difference lane to top | 100 ps | pass: lane to top -78.1 ps shift SS, top to lane +45.1 ps func FF (table in `doc/integration.rst`) | own check |
 | Scan shift, final databases | every chain | lane 4 chains pass (L16); top 36 chains pass (T20 with L16's lanes) | own check |
 | Flat timing | 0 ps, and the kit's slew and capacitance limits | T20 with L16's lanes: every setup and hold path meets in all four sessions (func SS `clk_fast` +0.6 ps, func FF hold +4.2 ps; release 1.0's T18: -34.6 ps); func SS and shift SS find 2 pins over 320 ps behind lane outputs, up to 361.6 ps (miss; T18: 4, up to 506.9 ps) | own check |
-| Cells at synthesis | 52,000 lane, 24,000 top (planned) | 41,866 lane, 17,857 top | S19, S20 |
+| Cells at synthesis | 52,000 lane, 24,000 top (planned) | 41,887 lane (L18), 17,857 top (T20) | S22, S20 |
 | Coverage, lines / branches | 90% / 90% | lane 99.5% / 98.5%, top 99.5% / 99.5% | S19, S20 |
 | Mutants caught | 26 of 30, 14 of 20 in control | pass at both levels (all mutants, 75% and 90% of control mutants) | S19, S20 |
 
@@ -78,12 +83,16 @@ goal 169,500), core 465.696 x 354.240 um.
 
 ## RTL freeze
 
-The RTL was frozen at commit `c49aee3`. One change has been made since, with its failing run as
-the reason: commit `8d4a4e1` resets the top's east port from the first `clk_fast` edge of
-`rst_n`, because every gate-level run of the synthesized top saw `east_tvalid` high at edge 8
-while `rst_n` was low (sign-off run S3; the cause is in `doc/design_review.rst`, First full
-pass). A change to `rtl/` needs a reason from a report, a review or a failing test, written in
-its commit message and in `runs/`.
+The RTL was frozen at commit `c49aee3`. Two changes have been made since, each with its failing
+run or test as the reason. Commit `8d4a4e1` resets the top's east port from the first `clk_fast`
+edge of `rst_n`, because every gate-level run of the synthesized top saw `east_tvalid` high at
+edge 8 while `rst_n` was low (sign-off run S3; the cause is in `doc/design_review.rst`, First
+full pass). Commit `0792427` mends the realignment, core-reset and APB cases of
+`doc/design_review.rst` (Realignment and reset cases), each shown by a bench run that fails on
+the earlier RTL, and commit `c44eca6` takes the top's period-start flag from the divider's phase
+after top run T22 stopped on a hold delay in the clock's path (`runs/L18_T23_realignment.rst`).
+Both levels were laid out again on them (runs L18 and T23). A change to `rtl/` needs a reason
+from a report, a review or a failing test, written in its commit message and in `runs/`.
 
 ## What is closed and what is open
 
@@ -150,33 +159,49 @@ The release 1.1 pass (record `runs/T20_T21_release11.rst`):
   -0.21 ps).
 - Flat timing judges slew and capacitance at every cell pin (it fails on both releases, below).
 
+The realignment pass (record `runs/L18_T23_realignment.rst`):
+
+- The RTL change of commit `0792427`: a symbol whose first beat follows a realignment or the
+  first frame sync after a reset streams; a symbol whose last beat a realignment cuts off is
+  aborted, dropped and counted; a read answered as `rst_n` falls returns the register's value
+  or PSLVERR; a symbol whose first east beat a divider hold would delay is dropped, so every
+  streamed symbol keeps the fixed latency; and `cfg_regs` decodes the held APB address and data
+  one `clk_fast` edge later, with a full period in hand under the two-period bound. Four bench
+  tests fail on release 1.1's RTL and pass on it.
+- The documents state the wait states of `ID` and `RESET_STATUS` and close eight gaps
+  (interface specification, plan, integration notes).
+- Both levels built again on it: lane L18 and top T23.
+
 Open, each with its figure in `signoff/pending`:
 
-- Slew behind three lane outputs. `lane_symbol_num[1:0]` and `lane_symbol_error` have their
-  last driver far inside the lane (`lane_symbol_num[1]`: a BUFx4 130 um from its pin behind
-  26.1 fF of wire). Flat timing of release 1.1 (T20 with L16's lanes) finds 2 top pins over the
-  kit's 320 ps at func SS and shift SS (`wire2350/A` 361.6 ps, `u_bank6/done_num_q[1]/D` 339.8
-  ps), release 1.0's T18 had 4 (up to 506.9 ps). The sign-off command times the top on the
-  lanes' views and does not see them. Since the views' tables come from the lane's own timing,
-  the top's change stage does see them, but its repair put no buffer at the pins (run T21: 13
-  pins left, setup -0.8 ps). The lane's flow now holds its output buffers at their pins (trial
-  L17, built to GDS: the worst output slew of its SS view 25.6 ps at 2.88 fF, against 162.3 ps).
-  L17 fails sign-off on clock slew (trial run S21: 98.5 ps at TT on 10 pins of a `u_west_rx`
-  leaf, against 60) and has +0.8 ps of setup against L16's +22.7 ps; no top has been built on it.
+- The lane's clock slew (sign-off S22): 74.9 ps at TT on `u_serializer/data_q[84]/CLK`, 1 of
+  11,813 pins, against 60. Its leaf buffer `clock_leaf_split_43159` stands 120 um from the
+  register, and the change stage's three upsizing steps to BUFx24 could not bring the wire's slew
+  down. A split beside the register is the fix; it needs the lane's change stage, its views and
+  the top again. Trial L17 had 98.5 ps on 10 pins of a `u_west_rx` leaf with one step.
+- The top on the current commit: run T23 routed (detailed route 1,632 s), but its change stage
+  did not converge by its third round (above). The period-start register `u_clocks/div2_start_q`
+  now takes its data from `u_clocks/phase_q[0]`, and its tap-crossing delay (to reach hold at FF
+  from the divider tap, which is clocked about 350 ps before the tree) and the generic hold cells
+  on `phase_q[0]`'s output left its setup at SS short after every routing of the changed nets.
+- Slew behind three lane outputs. The lane's flow holds its output buffers at their pins since
+  commit `f75ff5d` (L17 and L18). Flat timing of release 1.1 finds 2 top pins over the kit's
+  320 ps; it was not run on L18, since no top was built on it to GDS.
 - Clock targets of the own check, each missed by three different tree builds (lane runs L11,
-  L13 and L15; top runs T12, T16 and T18), so they stay open under that rule: lane (L16) `clk_fast`
-  skew 106.3 ps at SS in func and 132.8 ps in shift (L11: 121.7 ps, L13: 125.3 ps); top (T20)
+  L13 and L15; top runs T12, T16 and T18), so they stay open under that rule, with release 1.1's
+  figures: lane (L16) `clk_fast` skew 106.3 ps at SS in func and 132.8 ps in shift; top (T20)
   `clk_fast` insertion 670.6 ps at SS against 600, its `clk_fast` skew over every sink (470.7 ps)
   and `clk_div2` skew (201.7 ps), and the `clk_div2` to `clk_fast` crossing at func FF (-82.5 ps
-  against 80). The top's registers wait for the lanes'.
-- `make handoff` on release 1.1 (L16 and T20) writes every view, and its view check fails at
-  every corner (574, 562 and 467 mismatches): the check of `6c93c8a` times the lane's inputs with
-  an ideal edge, against views whose setup checks have a 150 ps edge, and the views carry the
-  writer's output tables. The check of the current commit on the same views fails on the output
-  arcs only (284, 271 and 162 arc edges, largest -27.78 ps at SS on `lane_symbol_num[1]`). Views
-  with the lane's own tables pass it, but no signed-off top has been built on them.
-- Not run: a top built to GDS on the corrected views and on lane L17, and so a build of the
-  current commit.
+  against 80). They were not measured on L18.
+- `make handoff` was not run on this pass. On release 1.1 its view check fails at every corner
+  (574, 562 and 467 mismatches) on the views of that commit; views with the lane's own
+  clock-to-output tables (L16 by hand, L17) pass the current check.
+- Control mutants that survive with no port-visible effect in simulation: lane survivor 98
+  (`div4_rst_launch_q`'s next value inverted, in the changed code) and top survivor 104
+  (`beat_cut` of `u_lane7` stuck at 0), with lane survivors 90, 102, 105 and 112 from earlier
+  passes. The mutant check passes at both levels.
+- Not run: a top of the current commit to GDS, its sign-off and the own checks on it, a
+  clean-clone `make signoff`, `make handoff` and `signoff run --release`.
 
 ## Documents
 
