@@ -120,6 +120,17 @@ set hold_tap_crossing_pins {
 # Their delay goes up each path to the first gate input whose fan-out reaches none of the tap's
 # registers (flow/scripts/tap_crossings.tcl)
 set hold_tap_crossing_tap_registers [concat $clock_control_registers {u_clocks/div2_q* u_clocks/div4_q*}]
+# The other tree registers that the tap's registers feed take their delay so too: the phase
+# comparison (phase_seen_q), the frame-sync hold window (since_hold_q, hold_recent_q) and the
+# reset chain's third stage. Left to the generic repair in run T23, phase_seen_q[0] got six hold
+# cells on u_clocks/phase_q[0]'s own output, ahead of the one gate through which phase_q[0] feeds
+# it, the divider flop, the phase and hold registers and the period-start flag. The flag's path
+# then carried them and its own tap-crossing delay, and the change stage read -182.0, -58.9 and
+# -90.1 ps of setup at SS into u_clocks/div2_start_q/D in its three rounds.
+lappend hold_tap_crossing_pins {*}{
+    u_clocks/since_hold_q*/D u_clocks/hold_recent_q*/D
+    u_clocks/phase_seen_q*/D u_clocks/reset_chain?2?$*/D
+}
 set hold_tap_crossing_cell HB4xp67_ASAP7_75t_R
 set clock_unit_cells [concat {u_clocks/div2_q* u_clocks/u_div2_mux/* u_clocks/u_div2_root/*} $clock_control_registers]
 set clock_unit_nets {u_clocks/div2_q}
