@@ -13,13 +13,16 @@ source [file join [file dirname [info script]] clock_edits.tcl]
 # read 69.5 ps at TT against the 60 ps limit in L11 (sign-off run S8).
 set eco_clock_slew_ps 55
 
-# The lane's clock leaves are upsized, never split. On the routed wires of run L13 before the
-# change stage, two pins of u_serializer read 64.4 ps at TT, on a leaf that the tree stage had
-# already split (clock_leaf_split_43173); every other clock pin read under 57 ps. Splitting that
-# leaf again by side (second and third trials of L13) put a buffer ahead of registers that
-# u_clocks/rst_q feeds, hold repair then delayed rst_q's output net, and setup from it fell to
-# -55.7 ps on the routed wires.
-set eco_leaf_split 0
+# The lane's clock leaves are upsized first, and split only where the largest buffer leaves a pin
+# slow. Upsizing alone did not serve: sign-off S22 of run L18 read 74.9 ps at TT on
+# u_serializer/data_q[84]/CLK after three steps to BUFx24, since its leaf buffer
+# clock_leaf_split_43159 stood 120 um from the register and the wire set the slew. The split gives
+# the far registers of such a leaf a buffer of their own, grouped by side. Run L13's splits, made
+# before the leaves were upsized, put a buffer ahead of registers that u_clocks/rst_q feeds, and
+# hold repair then delayed rst_q's output net; that net is now kept (eco_kept_register_outputs
+# below), so no hold cell can go there.
+set eco_leaf_split 1
+set eco_leaf_split_groups 1
 
 # One step was not enough in trial L17 (its output port buffers held at their pins): sign-off S21
 # read 98.5 ps at TT on u_west_rx/abort_delay_q[12][1]/CLK, 10 pins over 60 ps. A leaf is upsized
