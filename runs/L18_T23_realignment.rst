@@ -4,7 +4,7 @@ L18 to T23: the realignment, core-reset and APB change, laid out once
 The RTL change of commit 0792427 (with the top's period-start flag of commit c44eca6) mends four
 defects and restores the APB data margin (design review, Realignment and reset cases). Both
 levels were built again from synthesis on it: lane run L18 and top run T23, after a first top
-attempt, T22, that stopped at the tree stage. Sign-off runs S22 (lane) and S23 (top) judged them.
+attempt, T22, that stopped at the tree stage. Sign-off run S22 judged the lane; the top was not signed off in this pass.
 
 The RTL change and its tests
 ----------------------------
