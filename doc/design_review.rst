@@ -350,7 +350,8 @@ cause found, the change, and the run or test that shows the result.
      - Flat timing fails on both releases: T18 4 pins at func SS (up to 506.9 ps), T20 2 pins at
        func SS and shift SS (up to 361.6 ps). Run T21 on the corrected views: the change stage
        fails on 13 such pins. Trial L17 with the held buffers: the worst output slew of its SS view
-       25.6 ps at 2.88 fF (L16: 162.3 ps); no top has been built on it.
+       25.6 ps at 2.88 fF (L16: 162.3 ps). Run T25 on L19's lanes, which hold them too: flat
+       timing passes every session with 0 slew and 0 capacitance violations.
 
 Realignment and reset cases
 ---------------------------

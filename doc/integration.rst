@@ -20,12 +20,12 @@ send one every frame.
 
 The clock tree is built to the insertion delays that the specification gives from the macro's
 ``clk_fast`` pin (600 ps for ``clk_fast`` and 715 ps for the divided clocks). Balance your own
-``clk_fast`` tree to the macro's pin with that latency in mind. The routed macro of release 1.1's
-run T20 meets the divided target (the top's ``clk_div2`` registers 699.3 ps and the lanes' divided
-registers 659.6 to 703.7 ps after the pin at SS) and misses the ``clk_fast`` one: its latest
-``clk_fast`` register sits 670.6 ps after the pin at SS and 442.5 ps at FF (own clock check with
-sign-off run S20's parasitics), because the lanes' registers sit about 350 ps behind their own
-pins and the trunk takes about 220 ps to reach them. The hand-off Liberty carries the latency in
+``clk_fast`` tree to the macro's pin with that latency in mind. The routed macro of run T25
+(lane run L19) meets neither in full: the lanes' divided registers sit 645.7 to 685.7 ps after
+the pin at SS, but the top's ``clk_div2`` registers reach 727.3 ps, and its latest ``clk_fast``
+register sits 666.0 ps after the pin at SS and 438.9 ps at FF (own clock check with sign-off run
+S25's parasitics), because the lanes' registers sit about 350 ps behind their own pins and the
+trunk takes about 220 ps to reach them. The hand-off Liberty carries the latency in
 its arcs; the open items in the README say what changes.
 
 Crossing arrival differences
@@ -38,9 +38,8 @@ within each lane (limit 80 ps) and from each lane to the top and back (limit 100
 and ``shift`` at SS and FF. The difference is the capture register's clock arrival less the launch
 register's. In ``shift`` every register is on ``clk_fast``, and the pairs keep their functional
 clocks. The table gives, for each kind of pair, the worst of the eight lanes with the number of
-register pairs in each lane. Release 1.1's run T20 and lane run L16, with the parasitics of
-sign-off runs S20 and S19; the table is written by ``scripts/crossing_table.py`` from the check's lines in
-the log of ``make signoff``:
+register pairs in each lane. Run T25 and lane run L19, with the parasitics of sign-off runs S26
+and S24; the table is written by ``scripts/crossing_table.py`` from the check's log:
 
 .. list-table::
    :header-rows: 1
@@ -56,202 +55,202 @@ the log of ``make signoff``:
      - in a lane
      - ``clk_div4`` to ``clk_div2``
      - 5 a lane
-     - -8.5
+     - -15.0
+     - 80
+     - ``u_lane0/u_west_rx/start_count_q[1]`` to ``u_lane0/u_lane_tx/start_capture_q[1]``
+   * - func FF
+     - in a lane
+     - ``clk_div4`` to ``clk_fast``
+     - 109 a lane
+     - -40.7
+     - 80
+     - ``u_lane0/u_west_rx/beat_data_n[40]`` to ``u_lane0/u_serializer/data_q[40]``
+   * - func FF
+     - in a lane
+     - ``clk_fast`` to ``clk_div2``
+     - 441 a lane
+     - +41.3
+     - 80
+     - ``u_lane0/u_cancel_buffer/reading_q`` to ``u_lane0/u_canceller/in_valid_q``
+   * - func FF
+     - in a lane
+     - ``clk_fast`` to ``clk_div4``
+     - 3 a lane
+     - +16.2
+     - 80
+     - ``u_lane0/u_clocks/div4_rst_launch_q`` to ``u_lane0/u_clocks/div4_rst_capture_q``
+   * - func FF
+     - lane to top
+     - ``clk_div2`` to ``clk_div2``
+     - 141 a lane
+     - -37.6
+     - 100
+     - ``u_lane6/u_lane_tx/lane_symbol_done`` to ``u_bank6/done_q``
+   * - func FF
+     - lane to top
+     - ``clk_fast`` to ``clk_fast``
+     - 2 a lane
+     - -38.6
+     - 100
+     - ``u_lane2/u_clocks/phase_q[0]`` to ``u_clocks/lane_phase_q[4]``
+   * - func FF
+     - top to lane
+     - ``clk_fast`` to ``clk_fast``
+     - 39 a lane
+     - +52.2
+     - 100
+     - ``u_cfg/bus_wdata_q[24]`` to ``u_lane7/u_cfg/port_wdata_q[24]``
+   * - func SS
+     - in a lane
+     - ``clk_div4`` to ``clk_div2``
+     - 5 a lane
+     - +10.4
      - 80
      - ``u_lane0/u_west_rx/latest_open_q`` to ``u_lane0/u_lane_tx/latest_open_capture_q``
-   * - func FF
-     - in a lane
-     - ``clk_div4`` to ``clk_fast``
-     - 109 a lane
-     - -48.6
-     - 80
-     - ``u_lane0/u_west_rx/beat_data_n[34]`` to ``u_lane0/u_serializer/data_q[34]``
-   * - func FF
-     - in a lane
-     - ``clk_fast`` to ``clk_div2``
-     - 441 a lane
-     - +31.1
-     - 80
-     - ``u_lane1/u_cancel_buffer/estimate_q[8]`` to ``u_lane1/u_canceller/in_q_q[8]``
-   * - func FF
-     - in a lane
-     - ``clk_fast`` to ``clk_div4``
-     - 3 a lane
-     - +20.2
-     - 80
-     - ``u_lane0/u_clocks/div4_rst_launch_q`` to ``u_lane0/u_clocks/div4_rst_capture_q``
-   * - func FF
-     - lane to top
-     - ``clk_div2`` to ``clk_div2``
-     - 141 a lane
-     - -59.0
-     - 100
-     - ``u_lane2/u_lane_tx/lane_symbol_done`` to ``u_bank2/done_q``
-   * - func FF
-     - lane to top
-     - ``clk_fast`` to ``clk_fast``
-     - 2 a lane
-     - -30.0
-     - 100
-     - ``u_lane3/u_clocks/phase_q[0]`` to ``u_clocks/lane_phase_q[6]``
-   * - func FF
-     - top to lane
-     - ``clk_fast`` to ``clk_fast``
-     - 39 a lane
-     - +45.1
-     - 100
-     - ``u_cfg/bus_wdata_q[3]`` to ``u_lane3/u_cfg/port_wdata_q[3]``
-   * - func SS
-     - in a lane
-     - ``clk_div4`` to ``clk_div2``
-     - 5 a lane
-     - +30.7
-     - 80
-     - ``u_lane0/u_west_rx/start_count_q[0]`` to ``u_lane0/u_lane_tx/start_capture_q[0]``
    * - func SS
      - in a lane
      - ``clk_div4`` to ``clk_fast``
      - 109 a lane
-     - -51.8
+     - +52.2
      - 80
-     - ``u_lane0/u_west_rx/beat_data_n[34]`` to ``u_lane0/u_serializer/data_q[34]``
+     - ``u_lane0/u_west_rx/beat_data_n[84]`` to ``u_lane0/u_serializer/data_q[84]``
    * - func SS
      - in a lane
      - ``clk_fast`` to ``clk_div2``
      - 441 a lane
-     - +68.4
+     - +77.6
      - 80
-     - ``u_lane0/u_cancel_buffer/estimate_q[8]`` to ``u_lane0/u_canceller/in_q_q[8]``
+     - ``u_lane0/u_cancel_buffer/estimate_frame[6]`` to ``u_lane0/u_canceller/in_frame_q[6]``
    * - func SS
      - in a lane
      - ``clk_fast`` to ``clk_div4``
      - 3 a lane
-     - +31.2
+     - +23.9
      - 80
      - ``u_lane0/u_clocks/div4_rst_launch_q`` to ``u_lane0/u_clocks/div4_rst_capture_q``
    * - func SS
      - lane to top
      - ``clk_div2`` to ``clk_div2``
      - 141 a lane
-     - -75.5
+     - +59.0
      - 100
-     - ``u_lane2/u_lane_tx/lane_symbol_done`` to ``u_bank2/done_q``
+     - ``u_lane1/u_lane_tx/lane_wr_data[89]`` to ``u_bank1/wr_data_q[89]``
    * - func SS
      - lane to top
      - ``clk_fast`` to ``clk_fast``
      - 2 a lane
-     - +48.5
+     - +56.9
      - 100
-     - ``u_lane4/u_clocks/phase_q[0]`` to ``u_clocks/lane_phase_q[8]``
+     - ``u_lane4/u_clocks/phase_q[1]`` to ``u_clocks/lane_phase_q[9]``
    * - func SS
      - top to lane
      - ``clk_fast`` to ``clk_fast``
      - 39 a lane
-     - -37.5
+     - -25.3
      - 100
-     - ``u_cfg/bus_wdata_q[27]`` to ``u_lane0/u_cfg/port_wdata_q[27]``
+     - ``u_fanout/rst_q`` to ``u_lane0/u_clocks/rst_q``
    * - shift FF
      - in a lane
      - ``clk_div4`` to ``clk_div2``
      - 5 a lane
-     - -9.4
+     - -15.9
+     - 80
+     - ``u_lane0/u_west_rx/start_count_q[1]`` to ``u_lane0/u_lane_tx/start_capture_q[1]``
+   * - shift FF
+     - in a lane
+     - ``clk_div4`` to ``clk_fast``
+     - 109 a lane
+     - -40.5
+     - 80
+     - ``u_lane0/u_west_rx/beat_data_n[40]`` to ``u_lane0/u_serializer/data_q[40]``
+   * - shift FF
+     - in a lane
+     - ``clk_fast`` to ``clk_div2``
+     - 441 a lane
+     - +40.2
+     - 80
+     - ``u_lane0/u_cancel_buffer/reading_q`` to ``u_lane0/u_canceller/in_valid_q``
+   * - shift FF
+     - in a lane
+     - ``clk_fast`` to ``clk_div4``
+     - 3 a lane
+     - +16.0
+     - 80
+     - ``u_lane0/u_clocks/div4_rst_launch_q`` to ``u_lane0/u_clocks/div4_rst_capture_q``
+   * - shift FF
+     - lane to top
+     - ``clk_div2`` to ``clk_div2``
+     - 141 a lane
+     - -39.0
+     - 100
+     - ``u_lane6/u_lane_tx/lane_symbol_done`` to ``u_bank6/done_q``
+   * - shift FF
+     - lane to top
+     - ``clk_fast`` to ``clk_fast``
+     - 2 a lane
+     - -38.6
+     - 100
+     - ``u_lane2/u_clocks/phase_q[0]`` to ``u_clocks/lane_phase_q[4]``
+   * - shift FF
+     - top to lane
+     - ``clk_fast`` to ``clk_fast``
+     - 39 a lane
+     - +52.2
+     - 100
+     - ``u_cfg/bus_wdata_q[24]`` to ``u_lane7/u_cfg/port_wdata_q[24]``
+   * - shift SS
+     - in a lane
+     - ``clk_div4`` to ``clk_div2``
+     - 5 a lane
+     - +8.7
      - 80
      - ``u_lane0/u_west_rx/latest_open_q`` to ``u_lane0/u_lane_tx/latest_open_capture_q``
-   * - shift FF
-     - in a lane
-     - ``clk_div4`` to ``clk_fast``
-     - 109 a lane
-     - -48.6
-     - 80
-     - ``u_lane2/u_west_rx/beat_data_n[34]`` to ``u_lane2/u_serializer/data_q[34]``
-   * - shift FF
-     - in a lane
-     - ``clk_fast`` to ``clk_div2``
-     - 441 a lane
-     - -30.6
-     - 80
-     - ``u_lane0/u_clocks/div2_rst_launch_q`` to ``u_lane0/u_clocks/div2_rst_capture_q``
-   * - shift FF
-     - in a lane
-     - ``clk_fast`` to ``clk_div4``
-     - 3 a lane
-     - +20.2
-     - 80
-     - ``u_lane0/u_clocks/div4_rst_launch_q`` to ``u_lane0/u_clocks/div4_rst_capture_q``
-   * - shift FF
-     - lane to top
-     - ``clk_div2`` to ``clk_div2``
-     - 141 a lane
-     - -60.7
-     - 100
-     - ``u_lane2/u_lane_tx/lane_symbol_done`` to ``u_bank2/done_q``
-   * - shift FF
-     - lane to top
-     - ``clk_fast`` to ``clk_fast``
-     - 2 a lane
-     - -30.0
-     - 100
-     - ``u_lane3/u_clocks/phase_q[0]`` to ``u_clocks/lane_phase_q[6]``
-   * - shift FF
-     - top to lane
-     - ``clk_fast`` to ``clk_fast``
-     - 39 a lane
-     - +45.1
-     - 100
-     - ``u_cfg/bus_wdata_q[3]`` to ``u_lane3/u_cfg/port_wdata_q[3]``
-   * - shift SS
-     - in a lane
-     - ``clk_div4`` to ``clk_div2``
-     - 5 a lane
-     - +29.0
-     - 80
-     - ``u_lane0/u_west_rx/start_count_q[0]`` to ``u_lane0/u_lane_tx/start_capture_q[0]``
    * - shift SS
      - in a lane
      - ``clk_div4`` to ``clk_fast``
      - 109 a lane
-     - -51.5
+     - +52.8
      - 80
-     - ``u_lane0/u_west_rx/beat_data_n[34]`` to ``u_lane0/u_serializer/data_q[34]``
+     - ``u_lane0/u_west_rx/beat_data_n[84]`` to ``u_lane0/u_serializer/data_q[84]``
    * - shift SS
      - in a lane
      - ``clk_fast`` to ``clk_div2``
      - 441 a lane
-     - +66.5
+     - +75.2
      - 80
-     - ``u_lane0/u_cancel_buffer/estimate_q[8]`` to ``u_lane0/u_canceller/in_q_q[8]``
+     - ``u_lane0/u_cancel_buffer/estimate_frame[6]`` to ``u_lane0/u_canceller/in_frame_q[6]``
    * - shift SS
      - in a lane
      - ``clk_fast`` to ``clk_div4``
      - 3 a lane
-     - +31.0
+     - +23.2
      - 80
      - ``u_lane0/u_clocks/div4_rst_launch_q`` to ``u_lane0/u_clocks/div4_rst_capture_q``
    * - shift SS
      - lane to top
      - ``clk_div2`` to ``clk_div2``
      - 141 a lane
-     - -78.1
+     - +56.6
      - 100
-     - ``u_lane2/u_lane_tx/lane_symbol_done`` to ``u_bank2/done_q``
+     - ``u_lane1/u_lane_tx/lane_wr_data[89]`` to ``u_bank1/wr_data_q[89]``
    * - shift SS
      - lane to top
      - ``clk_fast`` to ``clk_fast``
      - 2 a lane
-     - +48.5
+     - +56.9
      - 100
-     - ``u_lane4/u_clocks/phase_q[0]`` to ``u_clocks/lane_phase_q[8]``
+     - ``u_lane4/u_clocks/phase_q[1]`` to ``u_clocks/lane_phase_q[9]``
    * - shift SS
      - top to lane
      - ``clk_fast`` to ``clk_fast``
      - 39 a lane
-     - -37.5
+     - -25.3
      - 100
-     - ``u_cfg/bus_wdata_q[27]`` to ``u_lane0/u_cfg/port_wdata_q[27]``
+     - ``u_fanout/rst_q`` to ``u_lane0/u_clocks/rst_q``
 
 Every pair passes in both modes at both corners: the lanes' ``clk_fast`` to ``clk_div2`` pairs read
-+68.4 ps at func SS (85.1 ps on T12 with L11's lanes), the widest lane-to-top pair -78.1 ps in
-shift at SS and the widest top-to-lane pair +45.1 ps at func FF. The top's own pairs have no
++77.6 ps at func SS (+68.4 ps on release 1.1's L16), the widest lane-to-top pair +59.0 ps at
+func SS and the widest top-to-lane pair +52.2 ps at FF, in both modes. The top's own pairs have no
 limit in the specification and are left out of the table.
 
 Resets
@@ -519,7 +518,7 @@ edges and that pin).
 Lane outputs far from their drivers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three outputs of the lane have their driver far from the pin: ``lane_symbol_num[1]``,
+In release 1.1's lane (L16), three outputs have their driver far from the pin: ``lane_symbol_num[1]``,
 ``lane_symbol_error`` and ``lane_symbol_num[0]`` leave the lane at 139.5 to 162.3 ps of slew with
 2.88 fF on the pin and at 319.2 to 339.4 ps with 23.04 fF (the corrected SS view); every other
 output is under 47 ps at 2.88 fF. The writer's tables hid this from the top's flow and from
@@ -528,9 +527,10 @@ parasitics, finds the top's nets behind them over the kit's 320 ps (release 1.0,
 func SS, up to 506.9 ps at ``u_bank6/done_num_q[1]/D``; release 1.1, T20: 2 pins at func SS and
 shift SS, up to 361.6 ps). On the corrected views the top's change stage sees them and does not
 repair them (run T21: 13 slew violations left, the first buffer legalized 37.5 to 44 um north of
-the lane's pin), so the top built on those views stops at the change stage's check. The remedy is in the lane: its output buffers at their
-pins. Until then, keep the load on these three outputs of each lane small and buffer them next
-to the pin.
+the lane's pin), so the top built on those views stops at the change stage's check. The remedy is in the lane: since
+commit f75ff5d its flow holds each output's port buffer at its pin, and run T25 on L19's lanes
+passes flat timing with 0 slew violations. Keep the load on each lane output small all the same,
+and buffer it next to the pin.
 
 Not checked
 ~~~~~~~~~~~

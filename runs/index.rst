@@ -688,3 +688,73 @@ figure. Records of the runs that decided something are beside this table.
      - 0 (router)
      - -
      - L18_T23_realignment
+   * - L19
+     - cpd_lane
+     - GDS and views: L18's change stage again, with a split of each clock leaf that BUFx24 leaves slow
+     - +25.1 (setup/func/SS, change stage)
+     - -
+     - +5.0 (FF, change stage)
+     - 0
+     - 0 (router)
+     - 7,855.7 (S24)
+     - L19_T25_layout
+   * - S23
+     - cpd_lane
+     - sign-off of L19, whole, --record; stopped after 28 checks: clocks failed only on the stale pending row of L18's slew
+     - -
+     - -
+     - -
+     - -
+     - 23 checks pass, 1 fails
+     - -
+     - L19_T25_layout
+   * - T24
+     - mccall_cpd
+     - trial on L18's views (tree registers behind the divider tap delayed on their own pins), five threads; stopped in the change stage's first route
+     - +0.62 (setup/clk_fast/SS, global route)
+     - 0
+     - +10.0 (FF, global route)
+     - 0
+     - 0 (router)
+     - -
+     - L19_T25_layout
+   * - S24
+     - cpd_lane
+     - sign-off of L19, whole, --record: SIGNOFF PASS
+     - +25.1 (setup/func/SS)
+     - -
+     - +5.0 (hold/func/FF)
+     - -
+     - 27 checks pass
+     - 7,855.7
+     - L19_T25_layout
+   * - T25
+     - mccall_cpd
+     - GDS on L19's views, from synthesis; change stage clean in round 3
+     - +9.4 (setup/func/SS, change stage)
+     - -
+     - +4.2 (FF, change stage)
+     - 0 (global route)
+     - 0 (router)
+     - 3,556.1 (S26)
+     - L19_T25_layout
+   * - S25
+     - mccall_cpd
+     - sign-off of T25, whole, --record: SIGNOFF FAIL on faults only (the fault patch no longer applied to the east buffer)
+     - +9.4 (setup/func/SS)
+     - -
+     - +4.2 (hold/func/FF)
+     - -
+     - 29 checks pass, 1 fails
+     - 3,556.1
+     - L19_T25_layout
+   * - S26
+     - mccall_cpd
+     - sign-off of T25 with the fault patch written again, whole, --record: SIGNOFF PASS
+     - +9.4 (setup/func/SS)
+     - -
+     - +4.2 (hold/func/FF)
+     - -
+     - 30 checks pass
+     - 3,556.1
+     - L19_T25_layout

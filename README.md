@@ -6,80 +6,80 @@ estimates for 16 radio units, and the top (`mccall_cpd`) stores them in 16 SRAMs
 them to the calibration solver on AXI4-Stream. It is implemented in ASAP7 at 1228.8 MHz with
 the project's own Yosys and OpenROAD Tcl flow, driven by make.
 
-![Routed top, run T20](doc/images/mccall_cpd.png)
+![Routed top, run T25](doc/images/mccall_cpd.png)
 
-The picture is the routed top of run T20 (the run of release 1.1) from its GDS: the eight lanes
+The picture is the routed top of run T25 (the current commit) from its GDS: the eight lanes
 stacked in the west column behind the port-buffer strip, the SRAM pairs and their channels east
-of them, under the M7 grid. Below it is the routed lane of run L15 (M4 to M6), whose layout runs
-L16 (both releases) built again. Both are drawn by
+of them, under the M7 grid. Below it is the routed lane of run L19 (M4 to M6). Both are drawn by
 `scripts/layout_picture.py`.
 
-![Routed lane, run L15](doc/images/cpd_lane.png)
+![Routed lane, run L19](doc/images/cpd_lane.png)
 
 **Status: not signed off.** The requirements count the design as signed off only when one
-`make signoff` run gives SIGNOFF PASS at every level and the project's own checks pass, and no
-run has done so. Release 1.1 (commit `6c93c8a`, record `runs/T20_T21_release11.rst`) says
-SIGNOFF PASS at both levels (runs S19 and S20, and `--release`), but its `make signoff` ended
-with exit 1 from the own clock checks, and its flat timing finds 2 pins over the kit's 320 ps
-slew behind lane outputs. Release 1.0 is commit `d08f168`.
+`make signoff` run gives SIGNOFF PASS at every level and the project's own checks pass. On the
+current commit the sign-off command says SIGNOFF PASS at both levels: lane run L19 (sign-off
+S24) and top run T25 (sign-off S26), record `runs/L19_T25_layout.rst`. Flat timing, the crossing
+arrivals, the floorplan, scan and SLVT checks pass on them. The own clock checks miss at both
+levels, and the levels were signed off run by run in one working tree, not by one `make
+signoff` from a clean clone. Release 1.1 is commit `6c93c8a` and release 1.0 `d08f168`; the own
+clock checks missed on both.
 
 The current commit holds the realignment, core-reset and APB change (`doc/design_review.rst`,
-Realignment and reset cases), built again from synthesis at both levels: lane run L18 and top run
-T23 (record `runs/L18_T23_realignment.rst`). What stands open (the misses of sign-off and of the
-own checks with their figures in `signoff/pending`):
+Realignment and reset cases). Lane run L19 is L18's layout with its change stage run again, which
+now splits a clock leaf that the largest buffer leaves slow; top run T25 was built from synthesis
+on L19's views, with every tree register behind the divider tap's registers taking its hold delay
+on its own pin. What stands open (with figures in `signoff/pending`):
 
-- the lane's sign-off (run S22) fails on one clock pin at 74.9 ps of slew at TT against 60,
-  behind a leaf buffer 120 um from its register; every other lane check passes;
-- the top (run T23, on L18's views) did not finish its change stage in this pass. Each of its
-  three rounds repaired setup into `u_clocks/div2_start_q` (-182.0, -58.9 and -90.1 ps at SS on
-  the extracted wires) while the tap-crossing hold delay on that pin grew to eight HB4 cells, so
-  no top of the current commit has reached GDS or sign-off;
-- the own clock targets (skew per domain, the top's `clk_fast` insertion, one crossing at FF) and
-  flat timing's slew behind lane outputs, last measured on release 1.1 (not measured on L18 or T23).
+- the own clock targets: lane `clk_fast` skew 119.0 ps (func SS) and 133.8 ps (shift SS) against
+  100; top `clk_fast` insertion 666.0 ps against 600, `clk_fast` skew 466.5 ps and `clk_div2`
+  skew 232.0 ps against 100, and, new on T25, `clk_div2` insertion 727.3 ps against 715 and the
+  `clk_div2` to `clk_fast` crossing -139.6 ps against 80 (all func SS);
+- not run on the current commit: a clean-clone `make signoff`, `make handoff` and `signoff run
+  --release`.
 
-`make ci` passed on fresh clones of `3746b7f` (the RTL change and its tests) and `c44eca6` (the
-top's period-start flag), 5 passed and 0 failed each. The commit after them changes records, the
-README and `signoff/pending` only.
+`make ci` passed on a fresh clone of `d0db3ef` (the last commit that changes a file the checks
+read), 5 passed and 0 failed. The commit after it changes records, documents, pictures and the
+project's own rows of `signoff/pending` only.
 
 ## Targets and results
 
 Figures name the run that made them (`runs/index.rst`). Sign-off figures come from the sign-off
 command on the final GDS and its own extraction; "own check" figures from the project's scripts
-on the final databases with sign-off's parasitics (release 1.1: S19 and S20 unless named). Lane
-figures come from run L18 of the current commit (sign-off S22) where S22 is named; the top's
-figures are release 1.1's (T20), since no top of the current commit reached GDS.
+on the final databases with sign-off's parasitics. Every figure is of the current commit: lane
+run L19 (sign-off S24) and top run T25 (sign-off S26), unless another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, lane, every mode and corner | 0 ps | +26.5 ps (func SS; release 1.1's L16: +22.7 ps) | S22 |
-| Hold, lane | 0 ps | +4.1 ps (FF; +25.1 ps at SS) | S22 |
-| Setup, top | 0 ps | +2.9 ps (func SS) | S20 |
-| Hold, top | 0 ps | +5.2 ps (FF) | S20 |
-| Port registers against the mean arrival | 40.7 ps | lane passes at every corner (`clk_fast` 10.5 ps at SS); top passes (T20) | S22, S20 |
-| Clock-pin slew at TT | 60 ps | lane 74.9 ps on 1 of 11,813 pins (miss; L16: 59.45 ps), top 45.8 ps (T20, pass) | S22, S20 |
-| Symbol time (bench) | 24,576 `clk_fast` cycles | 24,576 | S19, S20 bench |
-| Latency, last pilot in to first east beat | 120 cycles, the same every symbol | 101 on every checked symbol (19 symbols over 7 traffic runs) | top bench |
-| Power, static IR drop | 1.5% per level | lane 24.16 mW, IR 0.38%; top 274.47 mW, IR 0.82% (T20) | S22, S20 |
-| Equivalence, RTL comparison, gate-level runs | pass | pass at both levels, final netlists included | S19, S20 |
-| DRC, LVS, routing | clean | pass at both levels | S19, S20 |
-| Electrical | clean | pass at both levels on the lanes' views (every port buffered; the lanes' inputs within their views' 150 ps); flat, 2 pins over 320 ps behind lane outputs (see flat timing) | S19, S20 |
-| SLVT share | 28% | lane (L16) and top (T20) 0.0% | own check |
-| Lane utilization | 58% | 57.6% final | own check, L16 |
-| Top utilization | 52% +- 2% | 51.4% final | own check, T20 |
-| `clk_fast` insertion | 600 ps from the top's pin | lane 468.4 ps from its own pin at SS (L16); top 670.6 ps at SS (miss, T20) | own check |
-| Divided clock insertion | 715 ps | at SS from the top's pin (T20): top's `clk_div2` 699.3 ps; lanes' divided registers 659.6 to 703.7 ps | own check |
-| Skew per domain | 100 ps | lane (L16) `clk_fast` 106.3 ps func SS and 132.8 ps shift SS (miss), FF passes; top (T20) `clk_fast` 470.7 ps over every sink with the divider tap's registers, `clk_div2` 201.7 ps (miss); top's `clk_div2` to `clk_fast` crossing -82.5 ps at func FF (miss, 80) | own check |
-| Crossing arrival difference in a lane | 80 ps | flat over all eight lanes (T20 with L16's lanes): `clk_fast` to `clk_div2` 68.4 ps func SS and 66.5 ps shift SS, 441 pairs a lane; every pair passes at both corners | own check |
-| Crossing arrival difference lane to top | 100 ps | pass: lane to top -78.1 ps shift SS, top to lane +45.1 ps func FF (table in `doc/integration.rst`) | own check |
-| Scan shift, final databases | every chain | lane 4 chains pass (L16); top 36 chains pass (T20 with L16's lanes) | own check |
-| Flat timing | 0 ps, and the kit's slew and capacitance limits | T20 with L16's lanes: every setup and hold path meets in all four sessions (func SS `clk_fast` +0.6 ps, func FF hold +4.2 ps; release 1.0's T18: -34.6 ps); func SS and shift SS find 2 pins over 320 ps behind lane outputs, up to 361.6 ps (miss; T18: 4, up to 506.9 ps) | own check |
-| Cells at synthesis | 52,000 lane, 24,000 top (planned) | 41,887 lane (L18), 17,857 top (T20) | S22, S20 |
-| Coverage, lines / branches | 90% / 90% | lane 99.5% / 98.5%, top 99.5% / 99.5% | S19, S20 |
-| Mutants caught | 26 of 30, 14 of 20 in control | pass at both levels (all mutants, 75% and 90% of control mutants) | S19, S20 |
+| Setup, lane, every mode and corner | 0 ps | +25.1 ps (func SS) | S24 |
+| Hold, lane | 0 ps | +5.0 ps (FF; +23.7 ps at SS) | S24 |
+| Setup, top | 0 ps | +9.4 ps (func SS; shift +506.6 ps at SS) | S26 |
+| Hold, top | 0 ps | +4.2 ps (FF; +35.2 ps at SS) | S26 |
+| Port registers against the mean arrival | 40.7 ps (`clk_fast`), 81.4 ps (`clk_div2`) | lane `clk_fast` 10.0 ps and `clk_div2` 26.7 ps at SS; top `clk_div2` 40.1 ps and `clk_fast` 1.6 ps at SS | S24, S26 |
+| Clock-pin slew at TT | 60 ps | lane 58.3 ps (L18: 74.9 ps), top 47.0 ps | S24, S26 |
+| Symbol time (bench) | 24,576 `clk_fast` cycles | 24,576 | S24, S26 bench |
+| Latency, last pilot in to first east beat | 120 cycles, the same every symbol | 101 on every checked symbol, spread 0 | S26 bench |
+| Power, static IR drop | 1.5% per level | lane 24.17 mW, IR 0.38%; top 275.37 mW, IR 0.83% | S24, S26 |
+| Equivalence, RTL comparison, gate-level runs | pass | pass at both levels, final netlists included | S24, S26 |
+| DRC, LVS, routing | clean | pass at both levels | S24, S26 |
+| Electrical | clean | pass at both levels on the lanes' views (every port buffered; the lanes' inputs within their views' 150 ps); flat, 0 slew and 0 capacitance violations in all four sessions | S24, S26; own check |
+| SLVT share | 28% | lane and top 0.0% | own check |
+| Lane utilization | 58% | 57.5% final | own check |
+| Top utilization | 52% +- 2% | 51.4% final | own check |
+| `clk_fast` insertion | 600 ps from the top's pin | lane 459.8 ps from its own pin at SS; top 666.0 ps at SS (miss) | own check |
+| Divided clock insertion | 715 ps | at SS from the top's pin: top's `clk_div2` 727.3 ps (miss; T20: 699.3 ps); lanes' divided registers 645.7 to 685.7 ps | own check |
+| Skew per domain | 100 ps | lane `clk_fast` 119.0 ps func SS and 133.8 ps shift SS (miss), FF passes; top `clk_fast` 466.5 ps over every sink with the divider tap's registers, `clk_div2` 232.0 ps (miss); top's `clk_div2` to `clk_fast` crossing -139.6 ps at func SS (miss, 80; T20: -72.1 ps) | own check |
+| Crossing arrival difference in a lane | 80 ps | flat over all eight lanes: `clk_fast` to `clk_div2` +77.6 ps func SS and +75.2 ps shift SS, 441 pairs a lane; every pair passes at both corners | own check |
+| Crossing arrival difference lane to top | 100 ps | pass: lane to top +59.0 ps func SS, top to lane +52.2 ps at FF (table in `doc/integration.rst`) | own check |
+| Scan shift, final databases | every chain | lane 4 chains pass; top 36 chains pass | own check |
+| Flat timing | 0 ps, and the kit's slew and capacitance limits | every setup and hold path meets in all four sessions: func SS `clk_div2` +9.4 ps and `clk_fast` +11.1 ps, func FF hold +4.2 ps; 0 slew and 0 capacitance violations (release 1.1: 2 pins over 320 ps) | own check |
+| Cells at synthesis | 52,000 lane, 24,000 top (planned) | 41,887 lane, 17,769 top | S24, S26 |
+| Coverage, lines / branches | 90% / 90% | lane 99.5% / 98.5%, top 99.5% / 99.6% | S24, S26 |
+| Mutants caught | 26 of 30, 14 of 20 in control | lane 30 of 30 and 15 of 20 in control (4 proved equivalent); top 30 of 30 and 19 of 20 (1 proved equivalent) | S24, S26 |
 
-Measured outlines (runs L16 and T20): lane die 337.608 x 42.000 um (14,180 um2, goal 14,200), core
-336.528 x 40.770 um, 7,860.3 um2 of cells at sign-off (S19); top die 470.016 x 358.560 um (168,529 um2,
-goal 169,500), core 465.696 x 354.240 um.
+Measured outlines (runs L19 and T25): lane die 337.608 x 42.000 um (14,180 um2, goal 14,200), core
+336.528 x 40.770 um, 7,855.7 um2 of cells at sign-off (S24); top die 470.016 x 358.560 um
+(168,529 um2, goal 169,500), core 465.696 x 354.240 um, 3,556.1 um2 of cells outside the lanes
+(S26).
 
 ## RTL freeze
 
@@ -91,7 +91,7 @@ full pass). Commit `0792427` mends the realignment, core-reset and APB cases of
 `doc/design_review.rst` (Realignment and reset cases), each shown by a bench run that fails on
 the earlier RTL, and commit `c44eca6` takes the top's period-start flag from the divider's phase
 after top run T22 stopped on a hold delay in the clock's path (`runs/L18_T23_realignment.rst`).
-Both levels were laid out again on them (runs L18 and T23). A change to `rtl/` needs a reason
+Both levels were laid out again on them (lane runs L18 and L19, top run T25). A change to `rtl/` needs a reason
 from a report, a review or a failing test, written in its commit message and in `runs/`.
 
 ## What is closed and what is open
@@ -170,38 +170,42 @@ The realignment pass (record `runs/L18_T23_realignment.rst`):
   tests fail on release 1.1's RTL and pass on it.
 - The documents state the wait states of `ID` and `RESET_STATUS` and close eight gaps
   (interface specification, plan, integration notes).
-- Both levels built again on it: lane L18 and top T23.
+- Both levels built again on it: lane L18 and top T23 (whose change stage did not converge).
+
+The layout pass of that change (record `runs/L19_T25_layout.rst`):
+
+- The lane's change stage splits a clock leaf that its largest buffer leaves slow, the far
+  registers grouped by side (run L19): the clock slew at TT went from 74.9 ps on one pin (S22)
+  to 58.3 ps (S24), and S24 says SIGNOFF PASS.
+- At the top, every tree register behind the divider tap's registers takes its hold delay on its
+  own pin (`phase_seen_q`, `since_hold_q`, `hold_recent_q` and `reset_chain[2]` added to the
+  list). Run T23's generic repair had put six hold cells on `u_clocks/phase_q[0]`'s output ahead
+  of a gate shared with the period-start flag and the divider flop, and its change stage did not
+  converge. T25's global route read `clk_fast` setup +1.65 ps at SS (T23: -6.7 ps) and its change
+  stage ended clean in its third round; S26 says SIGNOFF PASS.
+- The deliberate fault `late_first_beat` was written again for the east buffer of the change,
+  whose stream cut its old patch no longer matched (sign-off S25 failed only on it).
+- Flat timing passes every session on T25 with L19's lanes, slew and capacitance included: the
+  lane's output buffers at their pins (since commit `f75ff5d`) cleared the 2 pins over 320 ps of
+  release 1.1.
 
 Open, each with its figure in `signoff/pending`:
 
-- The lane's clock slew (sign-off S22): 74.9 ps at TT on `u_serializer/data_q[84]/CLK`, 1 of
-  11,813 pins, against 60. Its leaf buffer `clock_leaf_split_43159` stands 120 um from the
-  register, and the change stage's three upsizing steps to BUFx24 could not bring the wire's slew
-  down. A split beside the register is the fix; it needs the lane's change stage, its views and
-  the top again. Trial L17 had 98.5 ps on 10 pins of a `u_west_rx` leaf with one step.
-- The top on the current commit: run T23 routed (detailed route 1,632 s), but its change stage
-  did not converge by its third round (above). The period-start register `u_clocks/div2_start_q`
-  now takes its data from `u_clocks/phase_q[0]`, and its tap-crossing delay (to reach hold at FF
-  from the divider tap, which is clocked about 350 ps before the tree) and the generic hold cells
-  on `phase_q[0]`'s output left its setup at SS short after every routing of the changed nets.
-- Slew behind three lane outputs. The lane's flow holds its output buffers at their pins since
-  commit `f75ff5d` (L17 and L18). Flat timing of release 1.1 finds 2 top pins over the kit's
-  320 ps; it was not run on L18, since no top was built on it to GDS.
-- Clock targets of the own check, each missed by three different tree builds (lane runs L11,
-  L13 and L15; top runs T12, T16 and T18), so they stay open under that rule, with release 1.1's
-  figures: lane (L16) `clk_fast` skew 106.3 ps at SS in func and 132.8 ps in shift; top (T20)
-  `clk_fast` insertion 670.6 ps at SS against 600, its `clk_fast` skew over every sink (470.7 ps)
-  and `clk_div2` skew (201.7 ps), and the `clk_div2` to `clk_fast` crossing at func FF (-82.5 ps
-  against 80). They were not measured on L18.
-- `make handoff` was not run on this pass. On release 1.1 its view check fails at every corner
-  (574, 562 and 467 mismatches) on the views of that commit; views with the lane's own
-  clock-to-output tables (L16 by hand, L17) pass the current check.
-- Control mutants that survive with no port-visible effect in simulation: lane survivor 98
-  (`div4_rst_launch_q`'s next value inverted, in the changed code) and top survivor 104
-  (`beat_cut` of `u_lane7` stuck at 0), with lane survivors 90, 102, 105 and 112 from earlier
-  passes. The mutant check passes at both levels.
-- Not run: a top of the current commit to GDS, its sign-off and the own checks on it, a
-  clean-clone `make signoff`, `make handoff` and `signoff run --release`.
+- Clock targets of the own check, each missed by three or more different tree builds (lane runs
+  L11, L13, L15 and L18; top runs T12, T16, T18 and T25), so they stay open under that rule: lane
+  `clk_fast` skew 119.0 ps at SS in func and 133.8 ps in shift; top `clk_fast` insertion
+  666.0 ps at SS against 600, its `clk_fast` skew over every sink (466.5 ps) and `clk_div2` skew
+  (232.0 ps). New on T25 and not reworked in this pass: the top's `clk_div2` insertion, 727.3 ps
+  at SS against 715 (T20: 699.3 ps), and the `clk_div2` to `clk_fast` crossing, -139.6 ps at
+  func SS against 80, from `u_stream/decision_streamed_q` to `u_cfg/last_symbol_q[1]` (T20:
+  -72.1 ps).
+- `make handoff` was not run on this pass. On release 1.1 its view check failed at every corner
+  on the views of that commit; views with the lane's own clock-to-output tables (L16 by hand,
+  L17) passed the current check.
+- Control mutants that survive with no port-visible effect in simulation: lane survivors 90, 98
+  (`div4_rst_launch_q`'s next value inverted, in the changed code), 102, 105 and 112, and top
+  survivor 104 (`beat_cut` of `u_lane7` stuck at 0). The mutant check passes at both levels.
+- Not run: a clean-clone `make signoff` and `signoff run --release` on the current commit.
 
 ## Documents
 
