@@ -228,10 +228,30 @@ checks, S26 for the crossing check, the same layout):
   between (``flat_crossings_SS.txt was written for other netlists, run the func mode first``);
   the whole check was run again on S26's.
 
+Hand-off and release runs
+-------------------------
+
+``make -k -j 2 handoff HANDOFF_THREADS=3`` on commit 457b6b4 (21:04 to 21:10, beside the release
+runs): every view of the hand-off list was written into ``build/handoff/`` (26 files) from L19
+and T25, and the view check passes at every corner:
+
+::
+
+    check_views: compared 874 arc edges, largest difference 0.08 ps (lane_wr_data[0] output fall)
+    check_views: PASS SS
+    check_views: compared 874 arc edges, largest difference 0.09 ps (lane_wr_data[80] output fall)
+    check_views: PASS TT
+    check_views: compared 874 arc edges, largest difference 0.09 ps (lane_wr_data[80] output fall)
+    check_views: PASS FF
+
+``signoff run --release`` on the same build, each level in a folder of its own, from 21:04 beside
+the hand-off run: lane **SIGNOFF PASS cpd_lane**, 28 checks passed (record included; 21:04 to
+21:34); top **SIGNOFF PASS mccall_cpd**, 31 checks passed (faults, DRC and record included; 21:04
+to 22:09). Neither was run with ``--record``.
+
 What was not run
 ----------------
 
 - A clean-clone ``make signoff``: the levels were built in one working tree (L19 from L18's
   routed database) and signed off run by run, with the stage stamps matching the committed files.
-- ``make handoff`` and ``signoff run --release`` on this build.
 - No rework of the top's clock tree for the new ``clk_div2`` insertion and crossing misses.

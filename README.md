@@ -34,8 +34,9 @@ on its own pin. What stands open (with figures in `signoff/pending`):
   100; top `clk_fast` insertion 666.0 ps against 600, `clk_fast` skew 466.5 ps and `clk_div2`
   skew 232.0 ps against 100, and, new on T25, `clk_div2` insertion 727.3 ps against 715 and the
   `clk_div2` to `clk_fast` crossing -139.6 ps against 80 (all func SS);
-- not run on the current commit: a clean-clone `make signoff`, `make handoff` and `signoff run
-  --release`.
+- not run on the current commit: a clean-clone `make signoff`. `make handoff` wrote every view
+  and its view check passes at SS, TT and FF (largest difference 0.09 ps). `signoff run --release`
+  says SIGNOFF PASS at both levels (28 and 31 checks, record included).
 
 `make ci` passed on a fresh clone of `d0db3ef` (the last commit that changes a file the checks
 read), 5 passed and 0 failed. The commit after it changes records, documents, pictures and the
@@ -199,13 +200,14 @@ Open, each with its figure in `signoff/pending`:
   at SS against 715 (T20: 699.3 ps), and the `clk_div2` to `clk_fast` crossing, -139.6 ps at
   func SS against 80, from `u_stream/decision_streamed_q` to `u_cfg/last_symbol_q[1]` (T20:
   -72.1 ps).
-- `make handoff` was not run on this pass. On release 1.1 its view check failed at every corner
-  on the views of that commit; views with the lane's own clock-to-output tables (L16 by hand,
-  L17) passed the current check.
+- `make handoff` on L19 and T25 wrote all 26 views into `build/handoff/`, and its view check
+  passes at SS, TT and FF (874 arc edges, largest difference 0.09 ps), where release 1.1's failed
+  at every corner.
 - Control mutants that survive with no port-visible effect in simulation: lane survivors 90, 98
   (`div4_rst_launch_q`'s next value inverted, in the changed code), 102, 105 and 112, and top
   survivor 104 (`beat_cut` of `u_lane7` stuck at 0). The mutant check passes at both levels.
-- Not run: a clean-clone `make signoff` and `signoff run --release` on the current commit.
+- Not run: a clean-clone `make signoff` on the current commit. `signoff run --release` on the
+  same build says SIGNOFF PASS at both levels (lane 28 checks, top 31, record included).
 
 ## Documents
 
