@@ -295,8 +295,9 @@ Registers
 
 APB addresses are byte addresses. Every register is 32 bits wide, and bits not listed read 0.
 ``ID`` and ``RESET_STATUS`` sit on ``pclk``. They answer with at most three wait states, and with
-none when the setup phase starts two ``pclk`` cycles or more after the previous access completed,
-or three or more after ``apb_presetn`` rose. Every other register sits on
+none when the setup phase starts two ``pclk`` cycles or more after an access to ``ID`` or
+``RESET_STATUS`` completed, three or more after any other access completed, and three or more
+after ``apb_presetn`` rose. Every other register sits on
 ``clk_fast`` in ``cfg_regs`` and is reached through a request and acknowledge crossing, so an
 access takes several ``pclk`` cycles with ``apb_pready`` low.
 
