@@ -20,12 +20,12 @@ send one every frame.
 
 The clock tree is built to the insertion delays that the specification gives from the macro's
 ``clk_fast`` pin (600 ps for ``clk_fast`` and 715 ps for the divided clocks). Balance your own
-``clk_fast`` tree to the macro's pin with that latency in mind. The routed macro of run T25
-(lane run L19) meets neither in full: the lanes' divided registers sit 645.7 to 685.7 ps after
-the pin at SS, but the top's ``clk_div2`` registers reach 727.3 ps, and its latest ``clk_fast``
-register sits 666.0 ps after the pin at SS and 438.9 ps at FF (own clock check with sign-off run
-S25's parasitics), because the lanes' registers sit about 350 ps behind their own pins and the
-trunk takes about 220 ps to reach them. The hand-off Liberty carries the latency in
+``clk_fast`` tree to the macro's pin with that latency in mind. The routed macro of run T26
+(lane run L19) meets the divided clocks' figure but not ``clk_fast``'s: the lanes' divided
+registers sit 644.5 to 684.4 ps after the pin at SS and the top's ``clk_div2`` registers reach
+697.6 ps, but its latest ``clk_fast`` register sits 664.7 ps after the pin at SS and 437.8 ps at
+FF (own clock check with sign-off run S27's parasitics), because the lanes' registers sit about
+350 ps behind their own pins and the trunk takes about 220 ps to reach them. The hand-off Liberty carries the latency in
 its arcs; the open items in the README say what changes.
 
 Crossing arrival differences
@@ -38,7 +38,7 @@ within each lane (limit 80 ps) and from each lane to the top and back (limit 100
 and ``shift`` at SS and FF. The difference is the capture register's clock arrival less the launch
 register's. In ``shift`` every register is on ``clk_fast``, and the pairs keep their functional
 clocks. The table gives, for each kind of pair, the worst of the eight lanes with the number of
-register pairs in each lane. Run T25 and lane run L19, with the parasitics of sign-off runs S26
+register pairs in each lane. Run T26 and lane run L19, with the parasitics of sign-off runs S27
 and S24; the table is written by ``scripts/crossing_table.py`` from the check's log:
 
 .. list-table::
@@ -83,23 +83,23 @@ and S24; the table is written by ``scripts/crossing_table.py`` from the check's 
      - lane to top
      - ``clk_div2`` to ``clk_div2``
      - 141 a lane
-     - -37.6
+     - -36.5
      - 100
      - ``u_lane6/u_lane_tx/lane_symbol_done`` to ``u_bank6/done_q``
    * - func FF
      - lane to top
      - ``clk_fast`` to ``clk_fast``
      - 2 a lane
-     - -38.6
+     - -38.0
      - 100
      - ``u_lane2/u_clocks/phase_q[0]`` to ``u_clocks/lane_phase_q[4]``
    * - func FF
      - top to lane
      - ``clk_fast`` to ``clk_fast``
      - 39 a lane
-     - +52.2
+     - +51.4
      - 100
-     - ``u_cfg/bus_wdata_q[24]`` to ``u_lane7/u_cfg/port_wdata_q[24]``
+     - ``u_cfg/bus_wdata_q[24]`` to ``u_lane6/u_cfg/port_wdata_q[24]``
    * - func SS
      - in a lane
      - ``clk_div4`` to ``clk_div2``
@@ -132,21 +132,21 @@ and S24; the table is written by ``scripts/crossing_table.py`` from the check's 
      - lane to top
      - ``clk_div2`` to ``clk_div2``
      - 141 a lane
-     - +59.0
+     - +39.0
      - 100
-     - ``u_lane1/u_lane_tx/lane_wr_data[89]`` to ``u_bank1/wr_data_q[89]``
+     - ``u_lane0/u_lane_tx/lane_wr_data[65]`` to ``u_bank0/wr_data_q[65]``
    * - func SS
      - lane to top
      - ``clk_fast`` to ``clk_fast``
      - 2 a lane
-     - +56.9
+     - +57.9
      - 100
      - ``u_lane4/u_clocks/phase_q[1]`` to ``u_clocks/lane_phase_q[9]``
    * - func SS
      - top to lane
      - ``clk_fast`` to ``clk_fast``
      - 39 a lane
-     - -25.3
+     - -26.5
      - 100
      - ``u_fanout/rst_q`` to ``u_lane0/u_clocks/rst_q``
    * - shift FF
@@ -181,23 +181,23 @@ and S24; the table is written by ``scripts/crossing_table.py`` from the check's 
      - lane to top
      - ``clk_div2`` to ``clk_div2``
      - 141 a lane
-     - -39.0
+     - -38.0
      - 100
      - ``u_lane6/u_lane_tx/lane_symbol_done`` to ``u_bank6/done_q``
    * - shift FF
      - lane to top
      - ``clk_fast`` to ``clk_fast``
      - 2 a lane
-     - -38.6
+     - -38.0
      - 100
      - ``u_lane2/u_clocks/phase_q[0]`` to ``u_clocks/lane_phase_q[4]``
    * - shift FF
      - top to lane
      - ``clk_fast`` to ``clk_fast``
      - 39 a lane
-     - +52.2
+     - +51.4
      - 100
-     - ``u_cfg/bus_wdata_q[24]`` to ``u_lane7/u_cfg/port_wdata_q[24]``
+     - ``u_cfg/bus_wdata_q[24]`` to ``u_lane6/u_cfg/port_wdata_q[24]``
    * - shift SS
      - in a lane
      - ``clk_div4`` to ``clk_div2``
@@ -230,21 +230,21 @@ and S24; the table is written by ``scripts/crossing_table.py`` from the check's 
      - lane to top
      - ``clk_div2`` to ``clk_div2``
      - 141 a lane
-     - +56.6
+     - +36.6
      - 100
-     - ``u_lane1/u_lane_tx/lane_wr_data[89]`` to ``u_bank1/wr_data_q[89]``
+     - ``u_lane0/u_lane_tx/lane_wr_data[65]`` to ``u_bank0/wr_data_q[65]``
    * - shift SS
      - lane to top
      - ``clk_fast`` to ``clk_fast``
      - 2 a lane
-     - +56.9
+     - +57.9
      - 100
      - ``u_lane4/u_clocks/phase_q[1]`` to ``u_clocks/lane_phase_q[9]``
    * - shift SS
      - top to lane
      - ``clk_fast`` to ``clk_fast``
      - 39 a lane
-     - -25.3
+     - -26.5
      - 100
      - ``u_fanout/rst_q`` to ``u_lane0/u_clocks/rst_q``
 

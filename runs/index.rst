@@ -758,3 +758,23 @@ figure. Records of the runs that decided something are beside this table.
      - 30 checks pass
      - 3,556.1
      - L19_T25_layout
+   * - T26
+     - mccall_cpd
+     - GDS from T25's routed database; change stage with the SRAMs' clock pins moved to nearer leaves, clean in round 3
+     - +10.3 (setup/func/SS, change stage)
+     - -
+     - +5.1 (FF, change stage)
+     - -
+     - 0 (router)
+     - 3,558.7 (S27)
+     - T26_sram_clock_leaves
+   * - S27
+     - mccall_cpd
+     - sign-off of T26, whole, --record: SIGNOFF PASS
+     - +10.3 (setup/func/SS)
+     - -
+     - +5.1 (hold/func/FF)
+     - -
+     - 30 checks pass
+     - 3,558.7
+     - T26_sram_clock_leaves

@@ -6,9 +6,9 @@ estimates for 16 radio units, and the top (`mccall_cpd`) stores them in 16 SRAMs
 them to the calibration solver on AXI4-Stream. It is implemented in ASAP7 at 1228.8 MHz with
 the project's own Yosys and OpenROAD Tcl flow, driven by make.
 
-![Routed top, run T25](doc/images/mccall_cpd.png)
+![Routed top, run T26](doc/images/mccall_cpd.png)
 
-The picture is the routed top of run T25 (the current commit) from its GDS: the eight lanes
+The picture is the routed top of run T26 (the current commit) from its GDS: the eight lanes
 stacked in the west column behind the port-buffer strip, the SRAM pairs and their channels east
 of them, under the M7 grid. Below it is the routed lane of run L19 (M4 to M6). Both are drawn by
 `scripts/layout_picture.py`.
@@ -18,25 +18,28 @@ of them, under the M7 grid. Below it is the routed lane of run L19 (M4 to M6). B
 **Status: not signed off.** The requirements count the design as signed off only when one
 `make signoff` run gives SIGNOFF PASS at every level and the project's own checks pass. On the
 current commit the sign-off command says SIGNOFF PASS at both levels: lane run L19 (sign-off
-S24) and top run T25 (sign-off S26), record `runs/L19_T25_layout.rst`. Flat timing, the crossing
-arrivals, the floorplan, scan and SLVT checks pass on them. The own clock checks miss at both
-levels, and the levels were signed off run by run in one working tree, not by one `make
-signoff` from a clean clone. Release 1.1 is commit `6c93c8a` and release 1.0 `d08f168`; the own
+S24, record `runs/L19_T25_layout.rst`) and top run T26 (sign-off S27, record
+`runs/T26_sram_clock_leaves.rst`). Flat timing, the crossing arrivals, the floorplan, scan and
+SLVT checks pass on them. The own clock checks miss at both levels, and the levels were signed
+off run by run in one working tree, not by one `make signoff` from a clean clone. Release 1.1 is commit `6c93c8a` and release 1.0 `d08f168`; the own
 clock checks missed on both.
 
 The current commit holds the realignment, core-reset and APB change (`doc/design_review.rst`,
 Realignment and reset cases). Lane run L19 is L18's layout with its change stage run again, which
 now splits a clock leaf that the largest buffer leaves slow; top run T25 was built from synthesis
 on L19's views, with every tree register behind the divider tap's registers taking its hold delay
-on its own pin. What stands open (with figures in `signoff/pending`):
+on its own pin. Top run T26 is T25's routed database with its change stage run again, which now
+moves the SRAMs' clock buffers and the far registers of their tree to the nearest leaf. What
+stands open (with figures in `signoff/pending`):
 
 - the own clock targets: lane `clk_fast` skew 119.0 ps (func SS) and 133.8 ps (shift SS) against
-  100; top `clk_fast` insertion 666.0 ps against 600, `clk_fast` skew 466.5 ps and `clk_div2`
-  skew 232.0 ps against 100, and, new on T25, `clk_div2` insertion 727.3 ps against 715 and the
-  `clk_div2` to `clk_fast` crossing -139.6 ps against 80 (all func SS);
+  100; top `clk_fast` insertion 664.7 ps against 600, `clk_fast` skew 465.2 ps and `clk_div2`
+  skew 134.2 ps against 100 (all func SS). T26 cleared T25's two new misses, the `clk_div2`
+  insertion (727.3 to 697.6 ps, against 715) and the `clk_div2` to `clk_fast` crossing (-139.6
+  to -63.1 ps, against 80);
 - not run on the current commit: a clean-clone `make signoff`. `make handoff` wrote every view
   and its view check passes at SS, TT and FF (largest difference 0.09 ps). `signoff run --release`
-  says SIGNOFF PASS at both levels (28 and 31 checks, record included).
+  says SIGNOFF PASS at both levels (lane L19 28 checks, top T26 31 checks, record included).
 
 `make ci` passed on a fresh clone of `d0db3ef` (the last commit that changes a file the checks
 read), 5 passed and 0 failed. The commit after it changes records, documents, pictures and the
@@ -47,40 +50,40 @@ project's own rows of `signoff/pending` only.
 Figures name the run that made them (`runs/index.rst`). Sign-off figures come from the sign-off
 command on the final GDS and its own extraction; "own check" figures from the project's scripts
 on the final databases with sign-off's parasitics. Every figure is of the current commit: lane
-run L19 (sign-off S24) and top run T25 (sign-off S26), unless another run is named.
+run L19 (sign-off S24) and top run T26 (sign-off S27), unless another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup, lane, every mode and corner | 0 ps | +25.1 ps (func SS) | S24 |
 | Hold, lane | 0 ps | +5.0 ps (FF; +23.7 ps at SS) | S24 |
-| Setup, top | 0 ps | +9.4 ps (func SS; shift +506.6 ps at SS) | S26 |
-| Hold, top | 0 ps | +4.2 ps (FF; +35.2 ps at SS) | S26 |
-| Port registers against the mean arrival | 40.7 ps (`clk_fast`), 81.4 ps (`clk_div2`) | lane `clk_fast` 10.0 ps and `clk_div2` 26.7 ps at SS; top `clk_div2` 40.1 ps and `clk_fast` 1.6 ps at SS | S24, S26 |
-| Clock-pin slew at TT | 60 ps | lane 58.3 ps (L18: 74.9 ps), top 47.0 ps | S24, S26 |
-| Symbol time (bench) | 24,576 `clk_fast` cycles | 24,576 | S24, S26 bench |
-| Latency, last pilot in to first east beat | 120 cycles, the same every symbol | 101 on every checked symbol, spread 0 | S26 bench |
-| Power, static IR drop | 1.5% per level | lane 24.17 mW, IR 0.38%; top 275.37 mW, IR 0.83% | S24, S26 |
-| Equivalence, RTL comparison, gate-level runs | pass | pass at both levels, final netlists included | S24, S26 |
-| DRC, LVS, routing | clean | pass at both levels | S24, S26 |
-| Electrical | clean | pass at both levels on the lanes' views (every port buffered; the lanes' inputs within their views' 150 ps); flat, 0 slew and 0 capacitance violations in all four sessions | S24, S26; own check |
+| Setup, top | 0 ps | +10.3 ps (func SS; shift +505.3 ps at SS) | S27 |
+| Hold, top | 0 ps | +5.1 ps (FF; +35.1 ps at SS) | S27 |
+| Port registers against the mean arrival | 40.7 ps (`clk_fast`), 81.4 ps (`clk_div2`) | lane `clk_fast` 10.0 ps and `clk_div2` 26.7 ps at SS; top `clk_div2` 40.1 ps and `clk_fast` 1.7 ps at SS | S24, S27 |
+| Clock-pin slew at TT | 60 ps | lane 58.3 ps (L18: 74.9 ps), top 48.9 ps | S24, S27 |
+| Symbol time (bench) | 24,576 `clk_fast` cycles | 24,576 | S24, S27 bench |
+| Latency, last pilot in to first east beat | 120 cycles, the same every symbol | 101 on every checked symbol, spread 0 | S27 bench |
+| Power, static IR drop | 1.5% per level | lane 24.17 mW, IR 0.38%; top 275.36 mW, IR 0.83% | S24, S27 |
+| Equivalence, RTL comparison, gate-level runs | pass | pass at both levels, final netlists included | S24, S27 |
+| DRC, LVS, routing | clean | pass at both levels | S24, S27 |
+| Electrical | clean | pass at both levels on the lanes' views (every port buffered; the lanes' inputs within their views' 150 ps); flat, 0 slew and 0 capacitance violations in all four sessions | S24, S27; own check |
 | SLVT share | 28% | lane and top 0.0% | own check |
 | Lane utilization | 58% | 57.5% final | own check |
 | Top utilization | 52% +- 2% | 51.4% final | own check |
-| `clk_fast` insertion | 600 ps from the top's pin | lane 459.8 ps from its own pin at SS; top 666.0 ps at SS (miss) | own check |
-| Divided clock insertion | 715 ps | at SS from the top's pin: top's `clk_div2` 727.3 ps (miss; T20: 699.3 ps); lanes' divided registers 645.7 to 685.7 ps | own check |
-| Skew per domain | 100 ps | lane `clk_fast` 119.0 ps func SS and 133.8 ps shift SS (miss), FF passes; top `clk_fast` 466.5 ps over every sink with the divider tap's registers, `clk_div2` 232.0 ps (miss); top's `clk_div2` to `clk_fast` crossing -139.6 ps at func SS (miss, 80; T20: -72.1 ps) | own check |
+| `clk_fast` insertion | 600 ps from the top's pin | lane 459.8 ps from its own pin at SS; top 664.7 ps at SS (miss) | own check |
+| Divided clock insertion | 715 ps | at SS from the top's pin: top's `clk_div2` 697.6 ps (T25: 727.3 ps); lanes' divided registers 644.5 to 684.4 ps | own check |
+| Skew per domain | 100 ps | lane `clk_fast` 119.0 ps func SS and 133.8 ps shift SS (miss), FF passes; top `clk_fast` 465.2 ps over every sink with the divider tap's registers, `clk_div2` 134.2 ps at SS (miss; T25: 232.0 ps) and 94.3 ps at FF; top's `clk_div2` to `clk_fast` crossing -63.1 ps at func SS (80; T25: -139.6 ps) | own check |
 | Crossing arrival difference in a lane | 80 ps | flat over all eight lanes: `clk_fast` to `clk_div2` +77.6 ps func SS and +75.2 ps shift SS, 441 pairs a lane; every pair passes at both corners | own check |
-| Crossing arrival difference lane to top | 100 ps | pass: lane to top +59.0 ps func SS, top to lane +52.2 ps at FF (table in `doc/integration.rst`) | own check |
+| Crossing arrival difference lane to top | 100 ps | pass: lane to top +57.9 ps func SS, top to lane +51.4 ps at FF (table in `doc/integration.rst`) | own check |
 | Scan shift, final databases | every chain | lane 4 chains pass; top 36 chains pass | own check |
-| Flat timing | 0 ps, and the kit's slew and capacitance limits | every setup and hold path meets in all four sessions: func SS `clk_div2` +9.4 ps and `clk_fast` +11.1 ps, func FF hold +4.2 ps; 0 slew and 0 capacitance violations (release 1.1: 2 pins over 320 ps) | own check |
-| Cells at synthesis | 52,000 lane, 24,000 top (planned) | 41,887 lane, 17,769 top | S24, S26 |
-| Coverage, lines / branches | 90% / 90% | lane 99.5% / 98.5%, top 99.5% / 99.6% | S24, S26 |
-| Mutants caught | 26 of 30, 14 of 20 in control | lane 30 of 30 and 15 of 20 in control (4 proved equivalent); top 30 of 30 and 19 of 20 (1 proved equivalent) | S24, S26 |
+| Flat timing | 0 ps, and the kit's slew and capacitance limits | every setup and hold path meets in all four sessions: func SS `clk_div2` +12.2 ps and `clk_fast` +12.6 ps, func FF hold +5.0 ps; 0 slew and 0 capacitance violations (release 1.1: 2 pins over 320 ps) | own check |
+| Cells at synthesis | 52,000 lane, 24,000 top (planned) | 41,887 lane, 17,769 top | S24, S27 |
+| Coverage, lines / branches | 90% / 90% | lane 99.5% / 98.5%, top 99.5% / 99.6% | S24, S27 |
+| Mutants caught | 26 of 30, 14 of 20 in control | lane 30 of 30 and 15 of 20 in control (4 proved equivalent); top 30 of 30 and 19 of 20 (1 proved equivalent) | S24, S27 |
 
-Measured outlines (runs L19 and T25): lane die 337.608 x 42.000 um (14,180 um2, goal 14,200), core
+Measured outlines (runs L19 and T26): lane die 337.608 x 42.000 um (14,180 um2, goal 14,200), core
 336.528 x 40.770 um, 7,855.7 um2 of cells at sign-off (S24); top die 470.016 x 358.560 um
-(168,529 um2, goal 169,500), core 465.696 x 354.240 um, 3,556.1 um2 of cells outside the lanes
-(S26).
+(168,529 um2, goal 169,500), core 465.696 x 354.240 um, 3,558.7 um2 of cells outside the lanes
+(S27).
 
 ## RTL freeze
 
@@ -92,7 +95,7 @@ full pass). Commit `0792427` mends the realignment, core-reset and APB cases of
 `doc/design_review.rst` (Realignment and reset cases), each shown by a bench run that fails on
 the earlier RTL, and commit `c44eca6` takes the top's period-start flag from the divider's phase
 after top run T22 stopped on a hold delay in the clock's path (`runs/L18_T23_realignment.rst`).
-Both levels were laid out again on them (lane runs L18 and L19, top run T25). A change to `rtl/` needs a reason
+Both levels were laid out again on them (lane runs L18 and L19, top runs T25 and T26). A change to `rtl/` needs a reason
 from a report, a review or a failing test, written in its commit message and in `runs/`.
 
 ## What is closed and what is open
@@ -190,24 +193,38 @@ The layout pass of that change (record `runs/L19_T25_layout.rst`):
   lane's output buffers at their pins (since commit `f75ff5d`) cleared the 2 pins over 320 ps of
   release 1.1.
 
+The SRAM clock pass (record `runs/T26_sram_clock_leaves.rst`):
+
+- The top's tree stage hangs each SRAM's clock buffer on the leaf of the nearest ungated
+  register. On T25 that put `u_bank2/u_sram_a` on a leaf whose buffer stood 77 um away, for
+  `u_stream/decision_streamed_q`, and `u_bank3/u_sram_b` on a net of the tree's second level.
+  Those two SRAMs set both ends of the `clk_div2` skew (232.0 ps), and the split buffer that the
+  stretched leaf then took for `decision_streamed_q` set the `clk_div2` insertion (727.3 ps) and
+  the `clk_div2` to `clk_fast` crossing (-139.6 ps).
+- The top's change stage now moves an SRAM's buffer that is not on a leaf, or whose leaf buffer
+  stands over 40 um away, to the leaf with the nearest buffer, and a register of that tree over
+  40 um from its leaf buffer to the nearest leaf buffer within 40 um (12 pins in run T26). S27
+  says SIGNOFF PASS (setup +10.3 ps, hold +5.1 ps). The own check then reads the `clk_div2`
+  insertion at 697.6 ps, the crossing at -63.1 ps and the `clk_div2` skew at 134.2 ps (SS) and
+  94.3 ps (FF).
+
 Open, each with its figure in `signoff/pending`:
 
 - Clock targets of the own check, each missed by three or more different tree builds (lane runs
-  L11, L13, L15 and L18; top runs T12, T16, T18 and T25), so they stay open under that rule: lane
-  `clk_fast` skew 119.0 ps at SS in func and 133.8 ps in shift; top `clk_fast` insertion
-  666.0 ps at SS against 600, its `clk_fast` skew over every sink (466.5 ps) and `clk_div2` skew
-  (232.0 ps). New on T25 and not reworked in this pass: the top's `clk_div2` insertion, 727.3 ps
-  at SS against 715 (T20: 699.3 ps), and the `clk_div2` to `clk_fast` crossing, -139.6 ps at
-  func SS against 80, from `u_stream/decision_streamed_q` to `u_cfg/last_symbol_q[1]` (T20:
-  -72.1 ps).
-- `make handoff` on L19 and T25 wrote all 26 views into `build/handoff/`, and its view check
+  L11, L13, L15 and L18; top runs T12, T16, T18 and T25, whose tree T26 keeps), so they stay open
+  under that rule: lane `clk_fast` skew 119.0 ps at SS in func and 133.8 ps in shift; top
+  `clk_fast` insertion 664.7 ps at SS against 600, its `clk_fast` skew over every sink (465.2 ps)
+  and `clk_div2` skew (134.2 ps at SS, from the gated `u_stream` registers at 518.0 ps to the
+  SRAMs' pins at up to 652.2 ps).
+- `make handoff` on L19 and T26 wrote all 26 views into `build/handoff/`, and its view check
   passes at SS, TT and FF (874 arc edges, largest difference 0.09 ps), where release 1.1's failed
   at every corner.
 - Control mutants that survive with no port-visible effect in simulation: lane survivors 90, 98
   (`div4_rst_launch_q`'s next value inverted, in the changed code), 102, 105 and 112, and top
   survivor 104 (`beat_cut` of `u_lane7` stuck at 0). The mutant check passes at both levels.
 - Not run: a clean-clone `make signoff` on the current commit. `signoff run --release` on the
-  same build says SIGNOFF PASS at both levels (lane 28 checks, top 31, record included).
+  same build says SIGNOFF PASS at both levels (lane L19 28 checks, top T26 31 checks, record
+  included).
 
 ## Documents
 
