@@ -41,9 +41,8 @@ stands open (with figures in `signoff/pending`):
   and its view check passes at SS, TT and FF (largest difference 0.09 ps). `signoff run --release`
   says SIGNOFF PASS at both levels (lane L19 28 checks, top T26 31 checks, record included).
 
-`make ci` passed on a fresh clone of `d0db3ef` (the last commit that changes a file the checks
-read), 5 passed and 0 failed. The commit after it changes records, documents, pictures and the
-project's own rows of `signoff/pending` only.
+`make ci` passed on a fresh clone of `e245fe1`, 5 passed and 0 failed (`.ci/run` with an empty
+`HOME`, 15.5 minutes). The commit after it changes this README only.
 
 ## Targets and results
 
